@@ -48,6 +48,10 @@ export LFM_ASPECT_RATIO = 2
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export TIE_SEPARATION = 5
+# margins for the extracted parasitics, which load the long channel-crossing nets more than
+# the estimates do
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
@@ -67,12 +71,12 @@ export PRE_CTS_TCL = $(LFM_ROOT)/flow/scripts/clock_tree.tcl
 export CTS_ARGS = -clk_nets {pix_clk hclk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LFM_ROOT)/flow/scripts/clock_tree_release.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route.tcl
-# Timing repair after global routing is left out. In run r03 it turned 290 rounds on the
-# interpolation's first-column path between -1.03 and -1.10 ns without converging; that path
-# is fixed in the RTL and the clock tree instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing runs on the routed estimate. In run r03 it turned 290 rounds on
+# the interpolation's first-column path without converging, and was left out until that path
+# and the noise-segment search were shortened in the RTL (run r05).
+export SKIP_INCREMENTAL_REPAIR = 0
 export OR_SEED = 17

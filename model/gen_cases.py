@@ -126,7 +126,7 @@ class Case:
 
     def hreset(self, cycles):
         self.ahb.append((AHB_HRESET << 124) | cycles)
-        self.model.fabric_reset()
+        self.model.fabric_reset(staging=cycles >= 4)
 
     # configuration
     def stage(self, config):
@@ -559,6 +559,26 @@ def run_resize(case):
     case.resume(event)
     case.frame(scene(case.rng, 128, 72, tall, tall_layout + [("led", 4, 4, 9, 7)]), 128, vblank=0)
 
+    # frames that end short of the height, with a commit written during one: it is copied at the
+    # next frame start, which also cuts that frame
+    short = sized(tall, 128, 40, alpha_fall=40)
+    short_layout = tile_patches([(1, 0), (2, 1)])
+
+    def commit_short():
+        case.handoff()
+        case.stage(short)
+        case.write(COMMIT, 1)
+        case.model.request_seen = True
+
+    case.frame(scene(case.rng, 128, 72, tall, short_layout), 128, lines=40, vblank=32)
+    case.frame(scene(case.rng, 128, 72, tall, short_layout), 128, lines=40, vblank=32, at={8: commit_short})
+    case.frame(scene(case.rng, 128, 40, short, short_layout), 128)
+    event = case.pause()
+    case.poll(COMMIT, 0, 1)
+    case.expect_status(EARLY_FRAME)
+    case.resume(event)
+    case.frame(scene(case.rng, 128, 40, short, short_layout), 128)
+
 
 def run_motion(case):
     config = sized(case.model.staging, 128, 80, alpha_rise=128)
@@ -793,6 +813,45 @@ def run_pix_reset(case):
     case.resume(event)
     case.frame(image(third), 64, vblank=0)
 
+    # a one-clock reset inside a pending commit in mid-frame: cancelled, and the pairs after it
+    # show that the active registers hold their defaults
+    def pending_short():
+        event = case.pause()
+        case.stage(second)
+        case.write(COMMIT, 1)
+        case.read(COMMIT)
+        case.resume(event)
+
+    case.frame(image(third), 64, lines=9, at={6: pending_short}, vblank=0)
+    case.pixel_reset(1)
+    case.idle(2)
+    wide = scene(case.rng, case.model.active.width, 2, case.model.active, [("led", 0, 0, 40, 2)])
+    case.pairs(wide[0, :80].reshape(40, 2, 3), sof=True, sol=True)
+    case.idle(16)
+    case.pairs(wide[1, :60].reshape(30, 2, 3), sol=True)
+    case.idle(16)
+    event = case.pause()
+    case.poll(COMMIT, 0, 1)
+    case.expect_status(LINE_LENGTH | COMMIT_CANCELLED)
+    case.write(STATUS, COMMIT_CANCELLED)
+    case.read(STATUS)
+    case.resume(event)
+
+    # frames shorter than the default height after that reset: a commit written during one is
+    # copied at the next frame start
+    def commit_live():
+        case.handoff()
+        case.write(COMMIT, 1)
+        case.model.request_seen = True
+
+    case.frame(image(second), 64, vblank=32, at={4: commit_live})
+    case.frame(image(second), 64)
+    event = case.pause()
+    case.poll(COMMIT, 0, 1)
+    case.expect_status(EARLY_FRAME)
+    case.resume(event)
+    case.frame(image(second), 64)
+
 
 def run_ahb_reset(case):
     table = smooth_table(case.segments, 65536)
@@ -838,6 +897,23 @@ def run_ahb_reset(case):
     case.frame(image(second), 128, vblank=32)
     third = sized(first, 128, 48, sat_level=3900, alpha_rise=255)
     case.commit_between(third)
+    case.frame(image(third), 128)
+
+    # a fabric reset shorter than the specified four cycles leaves the staging registers as they
+    # were, and a write in the first cycle after it is kept
+    def short_reset():
+        case.handoff()
+        case.write(MOTION, 0x00000101)
+        case.hreset(2)
+        case.write(LED_DETECT, 0x00500030)
+        case.read(LED_DETECT)
+        case.read(MOTION)
+        case.ahb_idle(6)
+        case.read(LED_DETECT)
+        case.read(STATUS, FABRIC_BITS)
+
+    case.frame(image(third), 128, vblank=32, at={10: short_reset})
+    case.commit_between()
     case.frame(image(third), 128, vblank=0)
 
 

@@ -205,9 +205,11 @@ class Lfm:
             self.staging.write(addr, data)
         return False
 
-    def fabric_reset(self):
-        self.staging = Config.defaults(self.segments)
+    def fabric_reset(self, staging=True):
+        if staging:
+            self.staging = Config.defaults(self.segments)
         self.pending = False
+        self.request_seen = False
         self.cancelled = False
         self.locked = False
 
@@ -221,12 +223,14 @@ class Lfm:
         self.active = self.staging.copy()
         self.pixel_status = 0
         self.pending = False
+        self.request_seen = False
 
     # pixel side
     def pixel_reset(self):
         if self.pending:
             self.pending = False
             self.cancelled = True
+        self.request_seen = False
         self.active = Config.defaults(self.segments)
         self.pixel_status = 0
         self.banks = [Bank(), Bank()]
@@ -256,13 +260,14 @@ class Lfm:
         self.finished_bank = None
 
     def frame_start(self):
+        faults = 0
         if self.started and not self.complete:
-            self.pixel_status |= EARLY_FRAME
+            faults = EARLY_FRAME
             self.jobs_pending = False
             self.finished_bank = None
         elif self.jobs_pending:
             if self.clocks <= OVERRUN_CLOCKS:
-                self.pixel_status |= OVERRUN
+                faults = OVERRUN
                 self.jobs_pending = False
                 self.finished_bank = None
             elif self.clocks >= JOBS_DONE_CLOCKS:
@@ -270,6 +275,15 @@ class Lfm:
             else:
                 raise ModelError(f"frame start {self.clocks} clocks after completion: "
                                  "overrun is not certain either way")
+
+        # a commit that the pixel side has seen is copied here at the latest, and the copy clears
+        # the status ahead of this frame start's own fault
+        if self.pending and self.request_seen:
+            self.active = self.staging.copy()
+            self.pixel_status = 0
+            self.pending = False
+            self.request_seen = False
+        self.pixel_status |= faults
 
         # bank swap
         self.write_bank ^= 1

@@ -414,7 +414,7 @@ module lfm #(
   logic [3:0]   ir_en;
   logic [35:0]  ir_addr;
   logic         ir_bank;
-  logic [127:0] ir_data;
+  logic [255:0] ir_data;
   logic         er_req;
   logic         er_bank;
   logic [1:0]   er_sram;

@@ -55,18 +55,14 @@ module lfm_blend (
     end
   end
 
-  // the sum wraps at 24 bits, so product bits above 31 are not needed
-  logic signed [33:0] product;
-
-  assign product = difference * $signed({1'b0, weight});
-
-  // blend product
-  logic        e7_valid;
-  logic        e7_gclk;
-  logic [35:0] e7_raw;
-  logic [23:0] e7_base;
-  logic [23:0] e7_scaled;
-  logic [1:0]  e7_select;
+  // blend operands
+  logic               e7_valid;
+  logic               e7_gclk;
+  logic [35:0]        e7_raw;
+  logic [23:0]        e7_base;
+  logic signed [24:0] e7_difference;
+  logic [8:0]         e7_weight;
+  logic [1:0]         e7_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,11 +80,19 @@ module lfm_blend (
   );
 
   always_ff @(posedge e7_gclk) begin
-    e7_raw    <= in_raw;
-    e7_base   <= in_base;
-    e7_scaled <= product[31:8];
-    e7_select <= (weight >= 9'd128) ? sel_sub : in_sel_base;
+    e7_raw        <= in_raw;
+    e7_base       <= in_base;
+    e7_difference <= difference;
+    e7_weight     <= weight;
+    e7_select     <= (weight >= 9'd128) ? sel_sub : in_sel_base;
   end
+
+  // the sum wraps at 24 bits, so product bits above 31 are not needed
+  logic signed [33:0] product;
+  logic [23:0]        scaled;
+
+  assign product = e7_difference * $signed({1'b0, e7_weight});
+  assign scaled  = product[31:8];
 
   // blend sum
   logic        e8_valid;
@@ -111,7 +115,7 @@ module lfm_blend (
   );
 
   always_ff @(posedge e8_gclk) begin
-    e8_data <= {e7_select, e7_base + e7_scaled, e7_raw};
+    e8_data <= {e7_select, e7_base + scaled, e7_raw};
   end
 
   // output register

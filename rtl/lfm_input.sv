@@ -205,6 +205,9 @@ module lfm_input (
   assign d2_row_last  = d2_y[4:0] == 5'd31 || d2_y == last_line;
   assign d2_row_lines = d2_last_row ? {1'b0, last_line[4:0]} + 6'd1 : 6'd32;
 
-  assign idle = !frame_open && !jobs_pending && engine_idle && !frame_start;
+  // A frame start ends the frame before it and drops its jobs, so a pending commit
+  // is copied then even when that frame never completed. The first pair's decode
+  // does not read the active registers, which apply from its next stage on.
+  assign idle = frame_start || !frame_open && !jobs_pending && engine_idle;
 
 endmodule

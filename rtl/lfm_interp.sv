@@ -15,7 +15,7 @@ module lfm_interp (
   output logic [3:0]   rd_en,
   output logic [35:0]  rd_addr,
   output logic         rd_bank,
-  input  logic [127:0] rd_data,
+  input  logic [255:0] rd_data,
   output logic [7:0]   conf0,
   output logic [7:0]   conf1,
   output logic [1:0]   exposure
@@ -164,6 +164,7 @@ module lfm_interp (
   logic [4:0] fy4;
   logic       row_parity4;
   logic [3:0] read_mask4;
+  logic       read_bank4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,6 +194,7 @@ module lfm_interp (
     fy4          <= fy3;
     row_parity4  <= row_parity3;
     read_mask4   <= rd_en;
+    read_bank4   <= rd_bank;
   end
 
   // stage 5
@@ -206,9 +208,8 @@ module lfm_interp (
   logic       own_right5;
   logic [3:0] fx_half5;
   logic       clamp_x5;
-  logic [4:0] fy5;
-  logic       row_parity5;
-  logic [3:0] read_mask5;
+  logic [5:0] weight5 [2];
+  logic [7:0] read_select5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,32 +235,34 @@ module lfm_interp (
     own_right5   <= own_right4;
     fx_half5     <= fx_half4;
     clamp_x5     <= clamp_x4;
-    fy5          <= fy4;
-    row_parity5  <= row_parity4;
-    read_mask5   <= read_mask4;
+    weight5[0]   <= row_parity4 ? {1'b0, fy4} : 6'd32 - {1'b0, fy4};
+    weight5[1]   <= row_parity4 ? 6'd32 - {1'b0, fy4} : {1'b0, fy4};
+    read_select5 <= {read_mask4 & {4{read_bank4}}, read_mask4 & {4{~read_bank4}}};
   end
 
   // fetched column, reduced to its vertical interpolation
-  logic [7:0]         fetched_conf [2];
-  logic [3:0]         fetched_exposure;
-  logic [7:0]         near_conf;
-  logic [7:0]         far_conf;
-  logic signed [8:0]  conf_step;
-  logic signed [13:0] fetched_sum;
-  logic [12:0]        fetched_value;
+  // The selects carry the bank of the read, and the row weights are formed a stage
+  // early, so the read data passes through one AND-OR ahead of the products.
+  logic [7:0]  fetched_conf [2];
+  logic [3:0]  fetched_exposure;
+  logic [12:0] fetched_value;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_fetched
-    assign fetched_conf[parity] = (rd_data[64*parity +: 8] & {8{read_mask5[2*parity]}})
-                                | (rd_data[64*parity+32 +: 8] & {8{read_mask5[2*parity+1]}});
-    assign fetched_exposure[2*parity +: 2] = (rd_data[64*parity+28 +: 2] & {2{read_mask5[2*parity]}})
-                                           | (rd_data[64*parity+60 +: 2] & {2{read_mask5[2*parity+1]}});
+    always_comb begin
+      fetched_conf[parity]            = '0;
+      fetched_exposure[2*parity +: 2] = '0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int word = 0; word < 2; word++) begin
+          fetched_conf[parity] = fetched_conf[parity]
+                               | (rd_data[32*(4*bank+2*parity+word) +: 8] & {8{read_select5[4*bank+2*parity+word]}});
+          fetched_exposure[2*parity +: 2] = fetched_exposure[2*parity +: 2]
+                                          | (rd_data[32*(4*bank+2*parity+word)+28 +: 2] & {2{read_select5[4*bank+2*parity+word]}});
+        end
+      end
+    end
   end
 
-  assign near_conf     = row_parity5 ? fetched_conf[1] : fetched_conf[0];
-  assign far_conf      = row_parity5 ? fetched_conf[0] : fetched_conf[1];
-  assign conf_step     = $signed({1'b0, far_conf}) - $signed({1'b0, near_conf});
-  assign fetched_sum   = $signed({1'b0, near_conf, 5'd0}) + conf_step * $signed({1'b0, fy5});
-  assign fetched_value = fetched_sum[12:0];
+  assign fetched_value = 13'({5'd0, fetched_conf[0]} * {7'd0, weight5[0]} + {5'd0, fetched_conf[1]} * {7'd0, weight5[1]});
 
   // columns around the pair
   logic        shift;

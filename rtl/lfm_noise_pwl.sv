@@ -18,12 +18,17 @@ module lfm_noise_pwl #(
 );
 
   // segment search, X[0] is zero and always reached
+  // Every difference is formed at once, so the offset needs no subtraction after
+  // the search. A difference without a borrow means that its breakpoint is reached.
+  logic [24:0]         difference [SEGMENTS];
   logic [SEGMENTS-1:0] reached;
 
   always_comb begin
-    reached[0] = 1'b1;
+    difference[0] = {1'b0, in_value};
+    reached[0]    = 1'b1;
     for (int j = 1; j < SEGMENTS; j++) begin
-      reached[j] = in_value >= cfg_noise_x[24*j +: 24];
+      difference[j] = {1'b0, in_value} - {1'b0, cfg_noise_x[24*j +: 24]};
+      reached[j]    = !difference[j][24];
     end
   end
 
@@ -37,25 +42,20 @@ module lfm_noise_pwl #(
     chosen[SEGMENTS-1] = reached[SEGMENTS-1];
   end
 
-  logic [23:0] seg_start;
   logic [15:0] seg_base;
   logic [15:0] seg_slope;
   logic [23:0] seg_offset;
 
   always_comb begin
-    seg_start = '0;
-    seg_base  = '0;
-    seg_slope = '0;
-    for (int j = 1; j < SEGMENTS; j++) begin
-      seg_start = seg_start | ({24{chosen[j]}} & cfg_noise_x[24*j +: 24]);
-    end
+    seg_offset = '0;
+    seg_base   = '0;
+    seg_slope  = '0;
     for (int j = 0; j < SEGMENTS; j++) begin
-      seg_base  = seg_base | ({16{chosen[j]}} & cfg_noise_n[16*j +: 16]);
-      seg_slope = seg_slope | ({16{chosen[j]}} & cfg_noise_g[16*j +: 16]);
+      seg_offset = seg_offset | ({24{chosen[j]}} & difference[j][23:0]);
+      seg_base   = seg_base | ({16{chosen[j]}} & cfg_noise_n[16*j +: 16]);
+      seg_slope  = seg_slope | ({16{chosen[j]}} & cfg_noise_g[16*j +: 16]);
     end
   end
-
-  assign seg_offset = in_value - seg_start;
 
   // segment registers
   logic              e4_valid;

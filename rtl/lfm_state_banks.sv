@@ -5,7 +5,7 @@ module lfm_state_banks (
   input  logic [3:0]   ir_en,
   input  logic [35:0]  ir_addr,
   input  logic         ir_bank,
-  output logic [127:0] ir_data,
+  output logic [255:0] ir_data,
   input  logic         er_req,
   input  logic         er_bank,
   input  logic [1:0]   er_sram,
@@ -149,11 +149,12 @@ module lfm_state_banks (
   );
 
   // bank of the last read of each index, aligned with the capture registers
-  logic [3:0] read_bank;
-  logic [3:0] capture_bank;
-  logic [1:0] update_valid;
-  logic [1:0] update_sram;
-  logic [1:0] update_sram_late;
+  logic [3:0]   read_bank;
+  logic [3:0]   capture_bank;
+  logic [127:0] capture_data;
+  logic [1:0]   update_valid;
+  logic [1:0]   update_sram;
+  logic [1:0]   update_sram_late;
 
   for (genvar sram = 0; sram < 4; sram++) begin : g_read_bank
     always_ff @(posedge clk or negedge rst_n) begin
@@ -166,8 +167,8 @@ module lfm_state_banks (
       end
     end
 
-    assign ir_data[32*sram +: 32] = capture_bank[sram] ? sram_rdata[32*(4+sram) +: 32]
-                                                       : sram_rdata[32*sram +: 32];
+    assign capture_data[32*sram +: 32] = capture_bank[sram] ? sram_rdata[32*(4+sram) +: 32]
+                                                            : sram_rdata[32*sram +: 32];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,7 +186,8 @@ module lfm_state_banks (
   end
 
   // read data
-  assign er_data       = ir_data[32*update_sram_late +: 32];
+  assign ir_data       = sram_rdata;
+  assign er_data       = capture_data[32*update_sram_late +: 32];
   assign er_data_valid = update_valid[1];
 
   // bank validity and extent

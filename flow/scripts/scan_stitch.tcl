@@ -144,7 +144,7 @@ foreach clock $clocks {
                 odb::dbInst_destroy $tie
             }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer\[$port\]"]
+        set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$port"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm X] connect $output
         $buffer setLocation {*}[$inst getLocation]
