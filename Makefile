@@ -42,6 +42,52 @@ check-floorplan: place
 	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
+# revision B
+# The ECO runs on the base's final database and writes the database that the flow's final
+# report and GDS steps then take, in a work folder of its own.
+REVB_WORK ?= $(ROOT)/build/lfm_revb
+REVB_RESULTS = $(REVB_WORK)/results/sky130hd/lfm/base
+REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REVB_WORK) \
+	NUM_CORES=$(NUM_CORES) LFM_ROOT=$(ROOT)
+
+.PHONY: revb revb-eco
+
+revb-eco: gds
+	$(MAKE) --no-print-directory FLOW_WORK=$(REVB_WORK) views
+	mkdir -p $(REVB_RESULTS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_RESULT=$(REVB_RESULTS)/6_1_fill.odb \
+		$(REVB_ORFS) RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/5_route.sdc
+
+revb: revb-eco
+	$(REVB_ORFS) do-6_final.sdc do-6_report
+	$(REVB_ORFS) do-gds
+
+# hand-off views
+# Each corner's timing view is written in a session of its own, since with both corners loaded
+# the fast view takes the slow clock-to-output and hides hold misses at the top.
+HANDOFF ?= $(ROOT)/build/handoff
+HANDOFF_CORNERS = slow fast
+
+.PHONY: handoff handoff-base handoff-revb
+
+handoff: handoff-base handoff-revb
+
+handoff-base: gds
+	$(MAKE) --no-print-directory HANDOFF_WORK=$(FLOW_WORK) HANDOFF_OUT=$(HANDOFF)/base handoff-views
+
+handoff-revb: revb
+	$(MAKE) --no-print-directory HANDOFF_WORK=$(REVB_WORK) HANDOFF_OUT=$(HANDOFF)/revb handoff-views
+
+handoff-views:
+	mkdir -p $(HANDOFF_OUT)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(HANDOFF_WORK) \
+	        NUM_CORES=$(NUM_CORES) LFM_ROOT=$(ROOT) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    cp $(HANDOFF_WORK)/results/sky130hd/lfm/base/lfm_$$corner.lib $(HANDOFF_OUT)/lfm_$$corner.lib || exit 1; \
+	done
+	cd $(HANDOFF_WORK)/results/sky130hd/lfm/base && cp lfm.lef 6_final.gds 6_final.v 6_final.spef 6_final.sdc $(HANDOFF_OUT)/
+
 # simulation
 include $(ROOT)/tb/sim.mk
 

@@ -159,5 +159,41 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
        registers as they were, since they clear only after four clocks of
        reset so that the pixel side can finish a copy.
      - None in the logic. The interface requires ``hresetn`` to be low for at
-       least four ``hclk`` cycles, as a system rule.
-     - Bench ``ahb_reset`` (staging back to defaults after a four-cycle reset).
+       least four ``hclk`` cycles, as a system rule. The clear happens only
+       while ``hresetn`` is low, so a write in the first cycle after a reset of
+       any length is kept.
+     - Bench ``ahb_reset`` (staging back to defaults after a four-cycle reset,
+       and a two-cycle reset with a write in its first cycle after release).
+   * - R18
+     - high
+     - The active height is 1080 and the sensor switches to 720 lines. A commit
+       written during a frame waits for a frame that completes, which never
+       comes, and the commit that would correct the height stays pending while
+       staging writes are refused. A pixel reset in live traffic ends the same
+       way when the default height exceeds the stream's.
+     - A frame start ends the frame before it and drops its jobs, so a commit
+       that the pixel side has seen is copied at the next frame start at the
+       latest. The first pair's decode does not read the active registers.
+     - Bench ``resize`` (frames of 40 lines at a height of 72, commit during
+       one) and ``pix_reset`` (reset, then frames shorter than the default
+       height). Both fail on the RTL before the fix.
+   * - R19
+     - high
+     - The locked limits of revision B repeat the base pixel budgets of 5.0 ns.
+       An ECO output path that needs 7.0 ns from the mean clock arrival passes
+       against 12.5 - 0.35 - 5.0 = 7.15 ns, where the revision B budget of
+       6.5 ns leaves 5.65 ns.
+     - The limits are locked and cannot be changed here. Revision B's
+       constraints carry 6.25 ns in and 6.5 ns out, and the difference stays
+       open in the sign-off list.
+     - Revision B sign-off with its own constraints (not yet run).
+   * - R20
+     - medium
+     - A one-clock pixel reset during a pending commit. If the request
+       synchronizer restarted low, the pixel side would see the request
+       again, be armed, and copy a commit that the fabric side reports as
+       cancelled.
+     - The request synchronizer is outside the pixel reset, and after a reset
+       the pixel side copies nothing until it has seen the request low.
+     - Bench ``pix_reset`` (one-clock reset in mid-frame with a pending commit,
+       pairs after it checked against the defaults).

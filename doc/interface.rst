@@ -149,6 +149,8 @@ the previous commit completes
                                             side is idle), pending clears
 commit during a frame                       copied after the frame is complete and its
                                             update jobs are done. The next frame uses it
+commit during a frame that is cut short     copied at the frame start that cuts it, which
+                                            uses it
 frame start during an overrun               accepted. Remaining jobs cancelled, the old
                                             frame's bank stays invalid, ``OVERRUN`` set
 frame start before the frame is complete    accepted as a new frame, ``EARLY_FRAME`` set
@@ -169,7 +171,9 @@ interpolation and update read one SRAM      the interpolation read wins, the upd
 statistics and update use one SRAM          the statistics access wins, the update waits
 ==========================================  ==============================================
 
-Two cases have a free order. After ``hresetn`` during a pending commit, the
+Three cases have a free order. Pairs of a cut frame that are still in the
+pipeline when the next frame starts can be processed with the values of a copy
+made at that frame start. After ``hresetn`` during a pending commit, the
 copy completes if the pixel side saw the request before it dropped and was idle,
 and otherwise never happens. After ``pix_rst_n`` that follows a copy before the
 fabric side has seen the *done* acknowledge, the commit ends either as done or

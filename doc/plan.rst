@@ -311,9 +311,12 @@ and *cancelled*. Both levels and the request are low after either reset.
 
 The pixel domain copies all staging registers into the active registers in one
 clock while it is *idle*: no frame is in progress (none started, or the last one
-complete), the update engine has no job, and the capture stage holds no frame
-start. So a commit takes effect at the next frame start, and before the first
-frame after a reset the copy follows the commit within a few clocks. Every copy
+complete) and the update engine has no job, or the capture stage holds a frame
+start. A frame start ends the frame before it and drops that frame's jobs, and
+the decode of its first pair does not read the active registers. So a commit
+takes effect at the next frame start, also when frames end short of the active
+height, and before the first frame after a reset the copy follows the commit
+within a few clocks. Every copy
 also clears the pixel-domain status bits.
 
 A commit written while one is pending joins it. A write to a staging register
@@ -354,7 +357,9 @@ reset                effect
                      registers and the pixel stream are not affected.
 ===================  =========================================================
 
-``hresetn`` must be held low for at least four ``hclk`` cycles. The SRAM
+``hresetn`` must be held low for at least four ``hclk`` cycles. A shorter pulse
+resets the AHB state and the fabric status bits and leaves the staging
+registers as they were. The SRAM
 contents are undefined after either reset and are never read as history
 before they are written.
 
@@ -372,14 +377,15 @@ edge   stage                   work
                                events, bank swap
 3      normalize               ``nS``, ``nV``, saturation. Interpolation: column
                                read address registered
-4      segment search          segment ``k``, ``d``, ``G[k]`` and ``N[k]``.
+4      segment search          segment ``k``, ``d``, ``G[k]`` and ``N[k]``, with
+                               ``v - X[j]`` formed for every ``j`` at once.
                                Interpolation: SRAM samples the address
 5      noise evaluation        ``noiseS``, ``noiseV``. Interpolation: read data
                                captured at the macro, column registers
 6      consistency, select     flag, base, brightest, substitute differences.
                                Interpolation: ``c`` and ``E``
-7      blend product           ``w``, ``(sub - base) * w``
-8      blend sum               ``linear``, ``select``
+7      blend weight            ``w``, ``sub - base``, ``select``
+8      blend sum               ``(sub - base) * w``, ``linear``
 9      output register         output registers at the east edge
 =====  ======================  ====================================================
 
@@ -388,7 +394,8 @@ from edge ``n + 8`` and is sampled by the HDR merge at edge ``n + 9``, so the
 latency is exactly 9 clocks. Frame decode acts on the captured frame start at
 edge 2, before the pair is normalized at edge 3 or interpolated from edge 3, so
 the first pair of every frame already uses the new configuration and the new
-old bank. The tile statistics leave the pipeline after edge 6.
+old bank. A copy made while that frame start is in the capture stage lands at
+edge 2, which its decode does not need. The tile statistics leave the pipeline after edge 6.
 
 Memories
 --------

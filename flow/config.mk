@@ -44,6 +44,9 @@ export TAPCELL_TCL = $(LFM_ROOT)/flow/scripts/tapcell.tcl
 export POST_TAPCELL_TCL = $(LFM_ROOT)/flow/scripts/tap_blockages.tcl
 export PDN_TCL = $(LFM_ROOT)/flow/scripts/pdn.tcl
 export LFM_UTILIZATION = 46
+# Placed area of standard cells, taps and macros in run r05, the RTL frozen at commit 425f888.
+# The outline is derived from it (outline.tcl).
+export LFM_PLACED_AREA = 3125270
 export LFM_ASPECT_RATIO = 2
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
@@ -79,4 +82,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route.tcl
 # the interpolation's first-column path without converging, and was left out until that path
 # and the noise-segment search were shortened in the RTL (run r05).
 export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route_antennas.tcl
 export OR_SEED = 17

@@ -28,9 +28,16 @@ set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_share [expr {double([$tap getWidth]) / $micron / 28.0}]
 
 # core size
+# From RTL freeze on, the core comes from the placed area of standard cells, taps and macros
+# (LFM_PLACED_AREA), and the estimate from the synthesized cells is only reported.
 set utilization [expr {$::env(LFM_UTILIZATION) / 100.0}]
 set aspect $::env(LFM_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+set estimate [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
+if {[info exists ::env(LFM_PLACED_AREA)]} {
+    set core_area [expr {$::env(LFM_PLACED_AREA) / $utilization}]
+} else {
+    set core_area $estimate
+}
 set height [expr {sqrt($core_area / $aspect)}]
 set width [expr {$aspect * $height}]
 
@@ -58,3 +65,5 @@ utl::info FLW 901 [format "outline: cells %.0f um2, macros %.0f um2, taps %.1f%%
     $cell_area $macro_area [expr {100.0 * $tap_share}]]
 utl::info FLW 902 [format "outline: core %.2f x %.2f um for %s%%, die %s" \
     $width $height $::env(LFM_UTILIZATION) $::env(DIE_AREA)]
+utl::info FLW 903 [format "outline: core area %.0f um2, %.0f um2 from the synthesized cells" \
+    $core_area $estimate]

@@ -8,6 +8,9 @@ if {![info exists lfm_mode]} {
 if {![info exists lfm_case]} {
     set lfm_case {}
 }
+if {![info exists lfm_revision]} {
+    set lfm_revision base
+}
 set shift [expr {$lfm_mode eq "shift"}]
 
 # pixel clock
@@ -57,12 +60,20 @@ foreach clock {pix_clk hclk} {
 }
 
 # pixel stream
-set budget [expr {$shift ? 10.0 : 5.0}]
+# In revision B both neighbours hold their port registers deeper, which takes 6.25 ns of the
+# input period and 6.5 ns of the output period outside the block.
+if {$shift} {
+    lassign {10.0 10.0} input_budget output_budget
+} elseif {$lfm_revision eq "b"} {
+    lassign {6.25 6.5} input_budget output_budget
+} else {
+    lassign {5.0 5.0} input_budget output_budget
+}
 set pixel_inputs [get_ports {pix_in_valid pix_in_sof pix_in_sol pix_in_data[*]}]
-set_input_delay {*}$outside(pix_clk) -max $budget $pixel_inputs
+set_input_delay {*}$outside(pix_clk) -max $input_budget $pixel_inputs
 set_input_delay {*}$outside(pix_clk) -min 0.0 $pixel_inputs
 set pixel_outputs [get_ports {pix_out_valid pix_out_sof pix_out_sol pix_out_data[*]}]
-set_output_delay {*}$outside(pix_clk) -max $budget $pixel_outputs
+set_output_delay {*}$outside(pix_clk) -max $output_budget $pixel_outputs
 set_output_delay {*}$outside(pix_clk) -min 0.0 $pixel_outputs
 
 # pixel reset
