@@ -82,6 +82,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route.tcl
 # the interpolation's first-column path without converging, and was left out until that path
 # and the noise-segment search were shortened in the RTL (run r05).
 export SKIP_INCREMENTAL_REPAIR = 0
-export SKIP_ANTENNA_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route_antennas.tcl
 export OR_SEED = 17

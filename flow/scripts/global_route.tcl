@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] macro_ties.tcl]
 
 # routing resources
 # Lower layers keep more tracks in reserve than the stock 0.2, to leave room for pin access and
