@@ -497,6 +497,9 @@ proc legalize {} {
     }
 }
 legalize
+# This hook runs before the stock step sets the platform's don't-use list. Without it, run r05's
+# repair here chose a probe cell (probec_p_8), whose met5 supply pin no strap reaches.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 legalize
