@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] strip_foot.tcl]
 source [file join [file dirname [info script]] macro_ties.tcl]
 
 # routing resources
