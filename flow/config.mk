@@ -83,3 +83,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(LFM_ROOT)/flow/scripts/global_route.tcl
 # and the noise-segment search were shortened in the RTL (run r05).
 export SKIP_INCREMENTAL_REPAIR = 0
 export OR_SEED = 17
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(LFM_ROOT)/flow/scripts/final_names.tcl
