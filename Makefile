@@ -115,9 +115,10 @@ picture:
 # of what the command does not measure. Every step runs; the target fails if any failed.
 .PHONY: signoff picture
 
-signoff: gds
+signoff: gds revb
 	@failed=0; \
 	signoff run signoff/lfm.toml -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/lfm_revb.toml -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory clock-tree || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus || failed=1; \

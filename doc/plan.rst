@@ -479,27 +479,47 @@ middle of the north row, and ``pix_clk`` enters at the south channel nearest the
 middle of the south row. The south row stops short of the east edge and leaves a
 strip free of cells for revision B's output wires.
 
-The core is sized so that the cells, counted as scan registers, the taps and the
-macros fill 46% of it at the 2:1 aspect. The channels share the width that the
-south row and the strip leave, and the AHB channel takes what the north row
-leaves. Each macro's corridor edge lies 0.8 um above a 6.9 um routing-cell line,
+Until RTL freeze the core was sized so that the synthesized cells, counted as
+scan registers, the taps and the macros fill 46% of it at the 2:1 aspect. From
+RTL freeze on, it is sized from the placed area of run r05, which also counts
+the placement's repair buffers, as the table under RTL freeze gives. The
+channels share the width that the south row and the strip leave, and the AHB
+channel takes what the north row leaves. Each macro's corridor edge lies 0.8 um above a 6.9 um routing-cell line,
 and rows are cut within 7 um above and below every macro, which keeps taps within
 reach and the grid's channels closed.
 
 =========================  ======================  ===========================
 item                       value                   derived from
 =========================  ======================  ===========================
-cell area (scan)           352,148 um\ :sup:`2`     synthesized netlist
+cell area (scan)           364,487 um\ :sup:`2`     synthesized netlist (r06)
 macro area                 2,657,733 um\ :sup:`2`   eight 683.1 x 416.54 um and
                                                    two 479.78 x 397.5 um
-core                       3,657 x 1,829 um        46%, 2:1, 1.6% taps
-die                        3,700.6 x 1,850.3 um    four rows of margin north
+core                       3,686.44 x 1,843.10 um  46% of the placed area of r05
+die                        3,729.72 x 1,864.86 um  four rows of margin north
                                                    and south
-macro channels             64.86 um                at least 50 um
-AHB channel                120.52 um               at least 100 um
-east strip                 120.52 um               at least 120 um
-corridor                   992 um                  core less two macro rows
+macro channels             70.84 um                at least 50 um
+AHB channel                120.06 um               at least 100 um
+east strip                 120.06 um               at least 120 um
+corridor                   1,005.8 um              core less two macro rows
 =========================  ======================  ===========================
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``425f888``. From then on an RTL change needs a
+reason from a report, a review or a failing test. Run r05 placed that RTL, and
+its placed area gives the outline at 46% and 2:1, with the die margin of four
+rows north and south as before.
+
+===============================  =========================================
+item                             value
+===============================  =========================================
+standard cells and taps, placed  467,540 um\ :sup:`2` (run r05)
+macros                           2,657,730 um\ :sup:`2`
+placed area                      3,125,270 um\ :sup:`2`
+core                             3,686.44 x 1,843.10 um (6,794,477 um\ :sup:`2`)
+die                              3,729.72 x 1,864.86 um (6,955,456 um\ :sup:`2`)
+===============================  =========================================
 
 Power grid
 ----------

@@ -121,7 +121,33 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -verbose
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. That net loses its wires too, and the route runs again.
+set log_file [file join $::env(REPORTS_DIR) revb_route.log]
+proc lfm_route {log_file route_args} {
+    log_begin $log_file
+    set failed [catch {detailed_route {*}$route_args} message]
+    log_end
+    if {$failed} {
+        error $message
+    }
+}
+for {set attempt 1} {[catch {lfm_route $log_file $route_args} message]} {incr attempt} {
+    set channel [open $log_file r]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt > 4 || [llength $pins] == 0} {
+        error $message
+    }
+    set pin [lindex $pins end]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    utl::info FLW 941 "revision B: route again without the wires of [$net getName] ($message)"
+    global_route -start_incremental
+    odb::dbWire_destroy [$net getWire]
+    global_route -end_incremental
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -45,5 +45,6 @@ tree        make clock-tree on 6_final.odb with its SPEF: pix_clk insertion 2.77
 ==========  ============================================================================
 
 LVS (sign-off's extraction with Magic, 28 minutes) passes. DRC with the kit's
-deck was started and had not finished after 28 minutes, in the BEOL rules. Not
-run on this layout: gatesim, equiv, rtl, power and IR drop.
+deck passes (``signoff run --only drc``, 54 minutes at two threads, the SRAMs
+black boxes as the kit's own, density not checked). Not run on this layout:
+gatesim, equiv, rtl, power and IR drop.

@@ -141,11 +141,13 @@ foreach inst [$block getInsts] {
         dict incr covered [$box yMin] [expr {[$box xMax] - [$box xMin]}]
     }
 }
+# The lowest ten rows are the strip's foot, which global routing opens (strip_foot.tcl).
 set open_rows 0
 set strip_rows 0
+set foot_y [expr {[$core yMin] + 10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMax] <= $strip_x0 || [$box yMax] > $strip_y1} {
+    if {[$box xMax] <= $strip_x0 || [$box yMax] > $strip_y1 || [$box yMin] < $foot_y} {
         continue
     }
     incr strip_rows
@@ -154,7 +156,7 @@ foreach row [$block getRows] {
         incr open_rows
     }
 }
-check [expr {$strip_rows > 0 && $open_rows == 0}] "hard blockages and taps fill all $strip_rows rows of the east strip ($open_rows open)"
+check [expr {$strip_rows > 0 && $open_rows == 0}] "hard blockages and taps fill all $strip_rows rows of the east strip above its foot ($open_rows open)"
 check [expr {$soft >= 10}] "$soft soft blockages at the channel mouths"
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_bottoms {}
@@ -251,20 +253,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $misplaced] == 0}] "every port on its edge and in its place [lrange $misplaced 0 4]"
 
-# routing layers
-set high {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-            lappend high [$net getName]
-            break
-        }
-    }
-}
-check [expr {[llength $high] == 0}] "no signal wire above met4 [lrange $high 0 4]"
+# Signal wires above met4 are sign-off's routing check (its top layer), and not repeated here.
 
 # scan chains
 # Each chain is traced from its scan_in port through SCD and Q, past buffers, to its scan_out

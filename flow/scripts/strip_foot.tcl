@@ -2,8 +2,9 @@
 # The strip beside the south row is blocked up to the row's top, about 150 rows, and the
 # legalizer of the repairs in global routing reaches only 100 rows. A repeater that the repair
 # put on a scan port's net in the middle of the strip then found no site (run r06, DPL-0036).
-# The lowest ten rows of the strip, away from the macro's port-1 pins, are opened for such cells
-# and for the ties of those pins. Revision B's repeaters stand far above them.
+# The lowest ten rows of the strip are opened for such cells and for the ties of the macro's
+# port-1 pins, from the macro's edge on, so that fillers join a tie's well to the row's taps.
+# Revision B's repeaters stand far above them.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
     }
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set foot_x [expr {$strip_x + 20 * $micron}]
+set foot_x $strip_x
 set foot_y [expr {[$core yMin] + 10 * $row_height}]
 set opened 0
 foreach blockage [$block getBlockages] {

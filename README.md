@@ -10,61 +10,97 @@ interface. The specification is [doc/plan.rst](doc/plan.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst).
 
-![layout of run r03: the two macro rows, their channels, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
+![layout of run r06: the two macro rows against the north and south edges, their channels, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
 
-**Status: not signed off.** The first full pass (run r03) reached a routed
-layout and GDS with no router violation, with sign-off run in parts on it. Its
-stock clock tree misses the tree limits and setup by 1.68 ns. The project's own
-clock tree (run r04, commit `a6ea419`) meets the tree limits at CTS and is
-being routed. RTL freeze is not declared yet.
+**Status: not signed off.** The RTL is frozen at commit `425f888`, and the outline
+is derived from its placed area (3,125,270 um² at 46%, 2:1). Run r06 took that
+RTL on that outline to a routed layout and GDS with no router violation, and
+`signoff run signoff/lfm.toml` ran in full on it, in both modes at every corner
+with extracted parasitics. Equivalence, the RTL match, gate-level simulation of
+both netlists, structure, crossings, placement, macros, grid, routing, power,
+IR drop, clocks at the ports and hold at every corner pass. Open: setup at the
+slow corner (-0.27 ns on 20 endpoints of the noise-segment search), slew on the
+tie net of the SRAMs' two unused write-data bits, two antenna nets, the
+pixel-clock skew measured by the project's own script (0.80 ns at ss routed,
+limit 0.6), and LVS (one open, at a moved tie's well). The kit's DRC deck was still running on r06's GDS when this was written. Revision B has its ECO script and sign-off configuration,
+and is not signed off. Figures below come from commit `cbcfc83` and the runs
+named in each row.
 
 ## Targets and results
 
-Runs: r02 is placement (RTL of commit `29ff72b`, slow corner, ideal clocks),
-r03 the first full pass (RTL of `29ff72b`, flow of `9e83658`, stock tree,
-sign-off's extracted timing), r04 the own tree at CTS (flow of `a6ea419`).
+Runs (records in [runs/](runs/README.rst)): r06 is the frozen RTL
+(`425f888`) on the derived outline, flow of `cbcfc83`, with sign-off's
+extracted timing; r05 the same RTL on the earlier outline; RTL rows come from
+sign-off's function checks on the frozen RTL.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| throughput | 2 pixels per clock | 2.000 (bench, all runs) | RTL | met on RTL |
-| latency | constant, at most 10 clocks | 9 to 9 (bench) | RTL | met on RTL |
-| pixel clock setup, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | -0.33 ns at placement; -1.68 ns routed | r02, r03 | open |
-| hold, every corner | 50 ps uncertainty | -0.07 ns (10 endpoints), scan_out -0.31 ns | r03 | open |
-| fabric clock and AHB ports | 20 ns, 9 ns outside | hrdata -0.31 ns (3 outputs) | r03 | open |
-| scan | 16 chains, 25 MHz shift | 14 chains of 222/223 on pix_clk, 2 of 281/282 on hclk; shift simulation PASS | r03 | met |
-| pixel-clock tree | insertion at most 3.5 ns, skew at most 0.6 ns | stock tree routed: 2.77 to 5.36 ns, skew 2.59 ns (slow); own tree at CTS: 2.84 to 3.33 ns, skew 0.50 ns (slow), 0.28 (typical), 0.20 (fast) | r03, r04 | open until r04 is routed |
-| outline | 2:1, 46% utilization | die 3,700.6 x 1,850.3 um, core 3,657 x 1,829 um; 45.9% at floorplan, 46.5% placed | r03 | met |
-| routing | met1 to met4, no violation | 0 router violations, 0 antenna violations, no overflow; sign-off's placement, macros, grid, routing and antenna checks pass | r03 | met |
-| LVS, DRC | no error | LVS passes (sign-off's Magic extraction); DRC not finished | r03 | LVS met, DRC open |
-| static IR drop | 3% per rail | not run | | open |
-| size | about 37,000 cells | 57,159 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting | r03 | estimate exceeded |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | RTL | met |
-| mutants | 85% and 70% caught | 30 of 30, 18 of 20 | RTL | met |
+| throughput | 2 pixels per clock | 2.000 (bench, RTL and both netlists) | RTL, r06 | met |
+| latency | constant, at most 10 clocks | 9 to 9 (bench, RTL and both netlists) | RTL, r06 | met |
+| pixel clock setup, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | -0.272 ns, 20 of 8,692 endpoints (noise-segment search) | r06 | open |
+| hold, every corner | 50 ps uncertainty | met at ss, tt and ff in both modes | r06 | met |
+| fabric clock and AHB ports | 20 ns, 9 ns outside | met | r06 | met |
+| pixel ports, base | 5.0 ns outside | met | r06 | met |
+| scan | 16 chains, 25 MHz shift | 16 chains, none across a domain; shift simulation of the final netlist: PASS | r06 | met |
+| pixel-clock tree, own script | insertion at most 3.5 ns, skew at most 0.6 ns | routed, ss: 2.48 to 3.29 ns, skew 0.80 ns; tt 0.43 ns; ff 0.31 ns | r06 | insertion met, skew open |
+| clocks at the port registers (sign-off) | sign-off's clock checks | pass | r06 | met |
+| outline | 2:1, 46% utilization | die 3,729.72 x 1,864.86 um, core 3,686.44 x 1,843.10 um; 45.4% at floorplan, 46.1% placed, 46.8% final | r06 | met |
+| pin sides and layers | plan's edges, met1 to met4 | check_floorplan: PASS on floorplan and final | r06 | met |
+| routing | met1 to met4, no violation | 0 router violations, no overflow; sign-off routing passes; 2 nets over the antenna ratio | r06 | antenna open |
+| static IR drop | 3% per rail | pass | r06 | met |
+| LVS, DRC | no error | LVS: one open (a moved tie's well); DRC: still running when this was written (r03's layout passed) | r06 | open |
+| electrical | Liberty and SDC limits | 151 pins over 1 ns slew at ss (SRAM din0[31:30] tie net, 2.86 ns), 1 pin over capacitance | r06 | open |
+| size | about 37,000 cells | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting | r06 | estimate exceeded |
+| coverage | 90% lines and branches | 100% lines, 99.62% branches | RTL | met |
+| mutants | 85% and 70% caught | both pass; one survivor in each set (the SRAM read-capture enable stuck at 1) | RTL | met |
 
 ## What is open
 
-- Timing closure on the own clock tree (r04), the interpolation's first-column
-  read path (-1.68 ns in r03), the hrdata outputs, a few hold paths, the slew of
-  the B-bank SRAM data inputs, and 32 nets that sign-off found without full
-  parasitics. [signoff/pending](signoff/pending) lists every open check with
-  its figure.
-- Not yet run on a layout: gate-level simulation, equivalence, power and IR
-  drop. DRC on r03 was started and did not finish; LVS on r03 passes. Revision B and the hand-off views are not started.
-- RTL freeze is not declared; the interpolation path may still need an RTL
-  change.
-- Size: even at the lowest accepted `NOISE_SEGMENTS` (8) the block is about 1.5
-  times the planned 37,000 cells, because synthesis maps for delay at the slow
-  corner with many small cells. Its cell area (0.39 mm2 placed) is below the
-  plan's 0.5 mm2.
-- Two mutants of the commit handshake survive the bench
-  (`lfm_cfg_sync.sv:75` and `lfm_regs.sv:158`). Their effect lasts a few clocks
-  around the end of a commit, and at the specified clock ratio no test at the
-  ports can tell them from the design: a repeated copy loads the same locked
-  values, and a new commit cannot be written before the handshake has settled.
-- The locked limits state `cells = 74000` where the requirements give about
-  37,000, and revision B's locked limits repeat the base port budgets (5.0 ns)
-  where the requirements give 6.25 ns in and 6.5 ns out. Both are listed as
-  pending rows.
+- **Setup at the slow corner**: -0.272 ns on 20 endpoints, all in the
+  noise-segment search, whose breakpoint registers (`u_cfg_sync/noise_x`) drive
+  the four noise units' subtractors from small flops. The next step is a scripted ECO on
+  the routed database (sizing), as the flow's own final report already reads
+  +0.14 ns.
+- **Electrical**: one tie cell drives the unused write-data bits 31:30 of all
+  eight state SRAMs across the die (2.86 ns slew at ss, 151 pins over in all),
+  and one SRAM output is 2.5 fF over its capacitance limit. A tie for each pin
+  is the fix; `macro_ties.tcl` handles only single-pin ties so far.
+- **Antenna**: two nets are still over the ratio after the flow's five repair
+  rounds.
+- **LVS**: one open, the well of a tie that `macro_ties.tcl` moved into the
+  blocked band beside the partial-sum SRAM P1. `strip_foot.tcl` now opens that
+  band; no run has used the change yet.
+- **DRC**: the kit's deck on r06's GDS was still running when this was written; r03's layout passed it.
+- **Pixel-clock skew** by the project's own script: 0.80 ns at ss on the routed
+  tree (limit 0.6; 0.43 ns typical, 0.31 ns fast). The script counts the clock
+  gates' clock inputs as sinks; sign-off's clock checks at the port registers
+  pass.
+- **Revision B**: `eco/revb.tcl` moves the 127 output pins to the top of the
+  southern third of the east edge and buffers each net down the east strip
+  with two `buf_8` (254 cells, against the limit of 1,500; no register added
+  or moved). On r03's database as a trial it routed to no violation, with
+  +2.53 ns on the outputs at the 6.5 ns budget (placement estimate). On r06's
+  database its first attempt stopped in detailed routing on a pin without access
+  point (DRT-1231) on an untouched net; the script now routes again without
+  that net's wires, and that second attempt was still running when this was written. Revision B is not signed
+  off, and the hand-off views (`make handoff`) have not been built.
+- **Record and goals**: runs/signoff.csv is not recorded; the goals read the whole run's bench figures, which had not been read when this was written.
+- **Size**: even at the lowest accepted `NOISE_SEGMENTS` (8) the block is about
+  1.6 times the planned 37,000 cells, because synthesis maps for delay at the
+  slow corner with many small cells. Its standard-cell area (0.52 mm² routed,
+  taps included) is close to the plan's 0.5 mm².
+- **Mutants**: one survivor in each set, the SRAM wrapper's read-capture enable
+  stuck at 1 (`lfm_sram_512x32.sv`). The captured read data is used only in the
+  clock after its read, so capturing in every clock changes power and nothing
+  that a test at the ports can see.
+- **Free order**: pairs of a frame that is cut short and still in the pipeline
+  when the next frame starts may be processed with a commit copied at that
+  frame start (specification, Where requests meet).
+- **Locked limits**: `cells = 74000` where the requirements give about 37,000,
+  and revision B's limits repeat the base port budgets (5.0 ns) where the
+  requirements give 6.25 ns in and 6.5 ns out. Both stand as pending rows.
+
+[signoff/pending](signoff/pending) lists every open check with its figure.
 
 ## Building and testing
 
@@ -83,7 +119,9 @@ Verilog, KLayout and Python 3 with NumPy.
 | `make check-place`, `make check-floorplan` | the placed design against its constraints, supplies and floorplan targets |
 | `signoff run signoff/lfm.toml --only lock,design,bench,coverage,mutants` | sign-off's function checks |
 | `make scan-sim`, `make clock-tree` | scan shift simulation of the final netlist; clock-tree insertion and skew at every corner |
-| `make signoff` | the layout from a clean checkout, `signoff run signoff/lfm.toml` and the project's own checks |
+| `make revb` | revision B: the ECO (eco/revb.tcl) on the base's final database, its final report and GDS, in build/lfm_revb |
+| `make handoff` | GDS, LEF, netlist, SPEF, SDC and a Liberty view per corner of both revisions, in build/handoff |
+| `make signoff` | both revisions from a clean checkout, `signoff run` on each and the project's own checks |
 | `make picture` | the layout picture above, from the final GDS |
 
 The test command is `.ci/run`: the model, the cases, sign-off's function
