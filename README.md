@@ -26,6 +26,15 @@ limit 0.6), and LVS (one open, at a moved tie's well). The kit's DRC deck was st
 and is not signed off. Figures below come from commit `cbcfc83` and the runs
 named in each row.
 
+## RTL freeze
+
+The RTL is frozen at commit `425f888`; from then on an RTL change needs a reason
+from a report, a review or a failing test. Run r05 placed it with 467,540 um²
+of standard cells and taps, 3,125,270 um² with the ten macros. At 46% and 2:1
+that gives a core of 3,686.44 x 1,843.10 um and, with four rows of margin north
+and south, a die of 3,729.72 x 1,864.86 um (6.956 mm²), which the flow uses
+from run r06 on (doc/plan.rst, RTL freeze).
+
 ## Targets and results
 
 Runs (records in [runs/](runs/README.rst)): r06 is the frozen RTL
