@@ -102,14 +102,50 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Only the output nets lose their wires: their pins moved or a repeater now loads them.
+# The output nets lose their wires, since their pins moved or a repeater now loads them. So do
+# the nets of every cell within 5 um of a repeater: on r06's database the incremental route
+# stopped on such a neighbour's pin, whose access point a repeater now covered (DRT-1231).
+set dirty {}
 dict for {name entry} $moved {
-    set net [lindex $entry 0]
-    set wire [$net getWire]
+    dict set dirty [[lindex $entry 0] getName] 1
+}
+set reach [expr {5 * $micron}]
+set repeaters {}
+foreach inst [$block getInsts] {
+    if {[string match "revb_*" [$inst getName]]} {
+        lappend repeaters [$inst getBBox]
+    }
+}
+set band_x0 [tcl::mathfunc::min {*}[lmap box $repeaters {$box xMin}]]
+set band_y0 [tcl::mathfunc::min {*}[lmap box $repeaters {$box yMin}]]
+set band_x1 [tcl::mathfunc::max {*}[lmap box $repeaters {$box xMax}]]
+set band_y1 [tcl::mathfunc::max {*}[lmap box $repeaters {$box yMax}]]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] || [$box xMax] + $reach < $band_x0 || [$box xMin] - $reach > $band_x1
+            || [$box yMax] + $reach < $band_y0 || [$box yMin] - $reach > $band_y1} {
+        continue
+    }
+    foreach repeater $repeaters {
+        if {[$box xMax] + $reach > [$repeater xMin] && [$box xMin] - $reach < [$repeater xMax]
+                && [$box yMax] + $reach > [$repeater yMin] && [$box yMin] - $reach < [$repeater yMax]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set dirty [$net getName] 1
+                }
+            }
+            break
+        }
+    }
+}
+foreach name [dict keys $dirty] {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+utl::info FLW 941 "revision B: [dict size $dirty] nets to route again"
 global_route -end_incremental
 
 estimate_parasitics -global_routing
@@ -121,33 +157,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -verbose
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-# An incremental detailed route can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. That net loses its wires too, and the route runs again.
-set log_file [file join $::env(REPORTS_DIR) revb_route.log]
-proc lfm_route {log_file route_args} {
-    log_begin $log_file
-    set failed [catch {detailed_route {*}$route_args} message]
-    log_end
-    if {$failed} {
-        error $message
-    }
-}
-for {set attempt 1} {[catch {lfm_route $log_file $route_args} message]} {incr attempt} {
-    set channel [open $log_file r]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {$attempt > 4 || [llength $pins] == 0} {
-        error $message
-    }
-    set pin [lindex $pins end]
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    utl::info FLW 941 "revision B: route again without the wires of [$net getName] ($message)"
-    global_route -start_incremental
-    odb::dbWire_destroy [$net getWire]
-    global_route -end_incremental
-}
+detailed_route {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 check_placement
