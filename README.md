@@ -22,7 +22,8 @@ IR drop, clocks at the ports and hold at every corner pass. Open: setup at the
 slow corner (-0.27 ns on 20 endpoints of the noise-segment search), slew on the
 tie net of the SRAMs' two unused write-data bits, two antenna nets, the
 pixel-clock skew measured by the project's own script (0.80 ns at ss routed,
-limit 0.6), and LVS (one open, at a moved tie's well). The kit's DRC deck was still running on r06's GDS when this was written. Revision B has its ECO script and sign-off configuration,
+limit 0.6), and LVS (one open, at a moved tie's well). The kit's DRC deck finds
+nothing in r06's GDS. Revision B has its ECO script and sign-off configuration,
 and is not signed off. Figures below come from commit `cbcfc83` and the runs
 named in each row.
 
@@ -56,12 +57,12 @@ sign-off's function checks on the frozen RTL.
 | outline | 2:1, 46% utilization | die 3,729.72 x 1,864.86 um, core 3,686.44 x 1,843.10 um; 45.4% at floorplan, 46.1% placed, 46.8% final | r06 | met |
 | pin sides and layers | plan's edges, met1 to met4 | check_floorplan: PASS on floorplan and final | r06 | met |
 | routing | met1 to met4, no violation | 0 router violations, no overflow; sign-off routing passes; 2 nets over the antenna ratio | r06 | antenna open |
-| static IR drop | 3% per rail | pass | r06 | met |
-| LVS, DRC | no error | LVS: one open (a moved tie's well); DRC: still running when this was written (r03's layout passed) | r06 | open |
+| static IR drop | 3% per rail | 0.04% (VSS), 0.04% (VDD) at 102.1 mW on the workload, fed at every met5 pin | r06 | met |
+| LVS, DRC | no error | DRC: 0 (kit deck, 236 rules, 53 minutes); LVS: one open (a moved tie's well) | r06 | DRC met, LVS open |
 | electrical | Liberty and SDC limits | 151 pins over 1 ns slew at ss (SRAM din0[31:30] tie net, 2.86 ns), 1 pin over capacitance | r06 | open |
 | size | about 37,000 cells | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting | r06 | estimate exceeded |
 | coverage | 90% lines and branches | 100% lines, 99.62% branches | RTL | met |
-| mutants | 85% and 70% caught | both pass; one survivor in each set (the SRAM read-capture enable stuck at 1) | RTL | met |
+| mutants | 85% and 70% caught | 29 of 30 and 19 of 20 (survivors: the SRAM read-capture enable stuck at 1) | RTL | met |
 
 ## What is open
 
@@ -79,7 +80,9 @@ sign-off's function checks on the frozen RTL.
 - **LVS**: one open, the well of a tie that `macro_ties.tcl` moved into the
   blocked band beside the partial-sum SRAM P1. `strip_foot.tcl` now opens that
   band; no run has used the change yet.
-- **DRC**: the kit's deck on r06's GDS was still running when this was written; r03's layout passed it.
+- **IR drop** is fed at every met5 pin of the block, which reads 0.04%. Feeding
+  it only at the strap ends on the west and east edges, as the chip does, is
+  not set up yet (`[power] sources`).
 - **Pixel-clock skew** by the project's own script: 0.80 ns at ss on the routed
   tree (limit 0.6; 0.43 ns typical, 0.31 ns fast). The script counts the clock
   gates' clock inputs as sinks; sign-off's clock checks at the port registers
@@ -89,11 +92,14 @@ sign-off's function checks on the frozen RTL.
   with two `buf_8` (254 cells, against the limit of 1,500; no register added
   or moved). On r03's database as a trial it routed to no violation, with
   +2.53 ns on the outputs at the 6.5 ns budget (placement estimate). On r06's
-  database its first attempt stopped in detailed routing on a pin without access
-  point (DRT-1231) on an untouched net; the script now routes again without
-  that net's wires, and that second attempt was still running when this was written. Revision B is not signed
-  off, and the hand-off views (`make handoff`) have not been built.
-- **Record and goals**: runs/signoff.csv is not recorded; the goals read the whole run's bench figures, which had not been read when this was written.
+  database the incremental detailed route stopped on a pin without access
+  point (DRT-1231, `u_cfg_sync/cfg_noise_n[11]` RESET_B) of a net that the ECO
+  does not touch. Routing that net again, and then every net beside a repeater
+  (the committed script), stopped on the same pin; the cause is not found yet.
+  Revision B is not signed off, and the hand-off views (`make handoff`) have
+  not been built.
+- **Record**: runs/signoff.csv is not recorded, since r06's run was made
+  without `--record` while the design is not closed.
 - **Size**: even at the lowest accepted `NOISE_SEGMENTS` (8) the block is about
   1.6 times the planned 37,000 cells, because synthesis maps for delay at the
   slow corner with many small cells. Its standard-cell area (0.52 mm² routed,
