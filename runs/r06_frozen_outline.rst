@@ -46,3 +46,34 @@ Insertion is inside 3.5 ns at every corner once routed. The skew at ss misses
 by 0.20 ns, between a clock gate's clock input in the blend (earliest) and an
 active configuration register behind the copy gate's copies (latest); the
 placement estimate had it 0.02 ns over the limit on the latest sink alone.
+
+``signoff run signoff/lfm.toml -j 12`` ran whole on r06 (53 minutes, the kit's
+DRC deck the longest check):
+
+==========  ============================================================================
+result      checks
+==========  ============================================================================
+pass        lock, design, bench, coverage (100% lines, 99.62% branches), mutants (29 of
+            30, 19 of 20), gatesim (synthesized and final netlists), size, equiv, rtl,
+            structure, crossings, placement, macros, grid, routing, power (102.1 mW on
+            the workload at tt), ir (0.04% on each rail), drc (0), corners, parasitics,
+            clocks (port skew 0.24 ns, clock slew 113 ps), sdc, constrained,
+            exceptions, goals (2 pixels a clock, latency 9 to 9)
+open        slack: setup -0.272 ns at ss, 20 of 8,692 endpoints, all from the active
+            noise breakpoints into the noise-segment search; hold met everywhere
+open        electrical: 151 slew misses at ss, worst the state SRAMs' din0[31] at 2.86
+            ns on the one tie that holds their unused write-data bits 31:30; P1
+            dout0[5] 30.09 fF for 27.56
+fail        antenna: 2 nets (ratios 1,400 and 1,862 for 400) after five repair rounds
+fail        lvs: VDD in three pieces, the smallest at the well of P1's csb1 tie, which
+            macro_ties.tcl moved into the band beside the macro that strip_foot.tcl
+            kept blocked, so no filler joins its well to the row's taps
+open        record: not recorded
+==========  ============================================================================
+
+Some checks were reported as failing only because the list of open items
+still named checks that now pass (gatesim, equiv, rtl, power, ir, clocks, drc,
+parasitics, goals); those rows were removed after the run. Project scripts on
+the same layout: scan shift simulation PASS (16 chains, 597 cycles), Icarus
+four-state runs PASS, check_floorplan PASS on the floorplan (45.4%) and final
+(46.8%) databases.
