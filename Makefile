@@ -44,8 +44,8 @@ check-floorplan: place
 
 # closure
 # The routed base is repaired with sign-off's own extraction of it (flow/scripts/closure.tcl) in a
-# work folder of its own, and then goes through the flow's final report and GDS again. No run has
-# used it yet, so make signoff judges the routed base itself and revision B starts from that.
+# work folder of its own, and then goes through the flow's final report and GDS again. The closed
+# database is the base that sign-off judges, and revision B starts from it.
 CLOSURE_WORK ?= $(ROOT)/build/lfm_closed
 CLOSURE_RESULTS = $(CLOSURE_WORK)/results/sky130hd/lfm/base
 CLOSURE_SPEF ?= $(ROOT)/build/signoff_routed
@@ -71,7 +71,7 @@ closure: closure-eco
 	$(CLOSURE_ORFS) do-gds
 
 # revision B
-# The ECO runs on the base's final database and writes the database that the flow's final
+# The ECO runs on the closed base's final database and writes the database that the flow's final
 # report and GDS steps then take, in a work folder of its own.
 REVB_WORK ?= $(ROOT)/build/lfm_revb
 REVB_RESULTS = $(REVB_WORK)/results/sky130hd/lfm/base
@@ -80,10 +80,10 @@ REVB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CO
 
 .PHONY: revb revb-eco
 
-revb-eco: gds
+revb-eco: closure
 	$(MAKE) --no-print-directory FLOW_WORK=$(REVB_WORK) views
 	mkdir -p $(REVB_RESULTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_RESULT=$(REVB_RESULTS)/6_1_fill.odb \
+	ECO_START=$(CLOSURE_RESULTS)/6_final.odb ECO_RESULT=$(REVB_RESULTS)/6_1_fill.odb \
 		$(REVB_ORFS) RUN_SCRIPT=$(ROOT)/eco/revb.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	cp $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/5_route.sdc
 
@@ -101,8 +101,8 @@ HANDOFF_CORNERS = slow typical fast
 
 handoff: handoff-base handoff-revb
 
-handoff-base: gds
-	$(MAKE) --no-print-directory HANDOFF_WORK=$(FLOW_WORK) HANDOFF_OUT=$(HANDOFF)/base \
+handoff-base: closure
+	$(MAKE) --no-print-directory HANDOFF_WORK=$(CLOSURE_WORK) HANDOFF_OUT=$(HANDOFF)/base \
 		HANDOFF_SDC="func.sdc shift.sdc" handoff-views
 
 handoff-revb: revb
@@ -129,10 +129,10 @@ include $(ROOT)/tb/sim.mk
 
 # scan shift and clock-tree checks
 CHECKS_WORK ?= $(ROOT)/build/checks
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(CLOSURE_RESULTS)/6_final.v
 # The limits hold for the built block, so the final database is judged. The tree step's database
 # can be measured too (CLOCK_TREE_DATABASES=.../4_cts.odb), on the placement estimate.
-CLOCK_TREE_DATABASES ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_TREE_DATABASES ?= $(CLOSURE_RESULTS)/6_final.odb
 
 .PHONY: scan-sim clock-tree
 
@@ -151,26 +151,26 @@ ir-sources: floorplan
 
 # where the units sit on the final layout, for the run records
 unit-places:
-	UNIT_PLACES_ODB=$(FLOW_RESULTS)/6_final.odb openroad -exit -no_init $(ROOT)/scripts/unit_places.tcl
+	UNIT_PLACES_ODB=$(CLOSURE_RESULTS)/6_final.odb openroad -exit -no_init $(ROOT)/scripts/unit_places.tcl
 
 # layout picture for the README
 PICTURE ?= doc/layout.png
 
 picture:
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds -rd png=$(PICTURE)
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(CLOSURE_RESULTS)/6_final.gds -rd png=$(PICTURE)
 
 # sign-off: the layout from a clean checkout, the sign-off command, and the project's own checks
 # of what the command does not measure. Every step runs; the target fails if any failed.
 .PHONY: signoff picture
 
-signoff: gds revb
+signoff: closure revb
 	@failed=0; \
 	signoff run signoff/lfm.toml -j $(NUM_CORES) || failed=1; \
 	signoff run signoff/lfm_revb.toml -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory clock-tree || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus || failed=1; \
-	for database in $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/6_final.odb; do \
+	for database in $(FLOW_RESULTS)/2_floorplan.odb $(CLOSURE_RESULTS)/6_final.odb; do \
 	    CHECK_ODB=$$database openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0

@@ -544,15 +544,18 @@ the pixel-clock tree itself, before the stock step (flow/scripts/clock_tree.tcl)
   short wire, and a trunk from it to the centre of the register area;
 * an H-tree of inverters with equal arms on each level, long arms with their
   own drivers, balanced by sizing its inverters from the top down;
-* at the taps, the SRAMs' ``clk0`` pins, leaf buffers for the registers without
-  a gate, and copies of every clock gate, each copy driving one compact group of
-  about 30 fF (four or five registers). A gate copy shares its enable and test
-  enable with the original, so the gating is unchanged and the gates stand at
-  the leaves.
+* at the taps, leaf buffers for the registers without a gate and for each
+  SRAM clock pin, and copies of every clock gate, each copy driving one compact
+  group of about 30 fF (four or five registers). A gate copy shares its enable
+  and test enable with the original, so the gating is unchanged and the gates
+  stand at the leaves. Every register and SRAM is thus one leaf cell below a
+  tap; hung on the taps directly, the SRAMs were the earliest sinks of the tree
+  (run r07).
 
 ``hclk`` gets a root at its pin and the same structure over the fabric
 registers. The stock step is handed only the clock ports and builds nothing.
-The clock nets route on met3 and met4 with the default rule. A rule of twice the
+The clock nets route on met3 and met4 (``set_routing_layers -clock`` in the
+global-route hook) with the default rule. A rule of twice the
 width and spacing on the nets above the leaf drivers stopped the global router's
 incremental step after the repair (GRT-0183, run r07), so it is not used.
 

@@ -4,10 +4,10 @@ include = ["signoff/lfm.limits.toml", "signoff/lfm.sources.toml"]
 design = "design.json"
 patience = 4
 
-# The layout is the routed base (make gds). The closure ECO's result is read with
-# -D work=lfm_closed, and its input's parasitics come from this file with the default.
+# The layout is the closed base (make closure). The routed base before the closure ECO is read
+# with -D work=lfm, which is how the ECO gets sign-off's parasitics of its input.
 [vars]
-work = "lfm"
+work = "lfm_closed"
 
 [files]
 synth = "build/lfm/results/sky130hd/lfm/base/1_2_yosys.v"

@@ -4,7 +4,7 @@ include = ["signoff/lfm_revb.limits.toml", "signoff/lfm.sources.toml"]
 design = "design.json"
 patience = 4
 
-# Revision B is an ECO on the base's final database (eco/revb.tcl), with no logic change, so
+# Revision B is an ECO on the closed base's final database (eco/revb.tcl), with no logic change, so
 # its netlist is compared with the base's synthesised one.
 [files]
 synth = "build/lfm/results/sky130hd/lfm/base/1_2_yosys.v"
@@ -12,7 +12,7 @@ odb = "build/lfm_revb/results/sky130hd/lfm/base/6_final.odb"
 gds = "build/lfm_revb/results/sky130hd/lfm/base/6_final.gds"
 
 [frozen]
-start = "build/lfm/results/sky130hd/lfm/base/6_final.odb"
+start = "build/lfm_closed/results/sky130hd/lfm/base/6_final.odb"
 keep = ["logic", "clock_tree", "outline"]
 reason = "revision B moves the pixel output pins and buffers their nets; logic, clock tree and outline stay as signed off"
 

@@ -391,12 +391,13 @@ foreach clock [all_clocks] {
     # clock pin and its registers.
     set leaves {}
     set registers {}
+    set macros {}
     set copies 0
     foreach iterm [$root_net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[$master isBlock]} {
-            lappend leaves [item_of $iterm]
+            lappend macros [item_of $iterm]
             continue
         }
         if {![string match *__sdlclkp_* [$master getName]]} {
@@ -444,7 +445,17 @@ foreach clock [all_clocks] {
         move_loads $group [[output_pin $buffer] getNet]
         lappend leaves [item_of [$buffer findITerm A]]
     }
-    utl::info FLW 941 "clock tree $name: [llength $leaves] leaf drivers, $copies gate copies, [llength $groups] leaf buffers"
+
+    # SRAM clock pins
+    # Each takes a leaf buffer beside its pin, as a group of registers does. Hung on a tap
+    # directly, the macros were clocked a gate's delay before the registers: in run r07 they were
+    # the earliest sinks of the tree, 0.47 ns before the tree's own estimate at the slow corner.
+    foreach item $macros {
+        set buffer [new_driver $leaf_cell ${name}_macro_leaf [lrange $item 1 2]]
+        move_loads [list $item] [[output_pin $buffer] getNet]
+        lappend leaves [item_of [$buffer findITerm A]]
+    }
+    utl::info FLW 941 "clock tree $name: [llength $leaves] leaf drivers, $copies gate copies, [llength $groups] leaf buffers, [llength $macros] macro leaf buffers"
 
     # h-tree
     # Arms of one level have equal length, so that the drivers of a level see equal loads. The

@@ -10,3 +10,8 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+
+# Clock nets are routed on met3 and met4 only, the layers of the estimate that the tree is built
+# and balanced on (the platform's clock wires on met3). Without this rule, run r07's global route
+# had put 2.5% of the tree nets' segments on met1 and met2.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
