@@ -129,6 +129,7 @@ include $(ROOT)/tb/sim.mk
 
 # scan shift and clock-tree checks
 CHECKS_WORK ?= $(ROOT)/build/checks
+# The chains are listed by the placement step that stitched them.
 SCAN_NETLIST ?= $(CLOSURE_RESULTS)/6_final.v
 # The limits hold for the built block, so the final database is judged. The tree step's database
 # can be measured too (CLOCK_TREE_DATABASES=.../4_cts.odb), on the placement estimate.
@@ -137,7 +138,8 @@ CLOCK_TREE_DATABASES ?= $(CLOSURE_RESULTS)/6_final.odb
 .PHONY: scan-sim clock-tree
 
 scan-sim:
-	python3 $(ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --work $(CHECKS_WORK)/scan_shift --jobs 2
+	python3 $(ROOT)/scripts/scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
+		--work $(CHECKS_WORK)/scan_shift --jobs 2
 
 clock-tree:
 	CLOCK_TREE_DATABASES="$(CLOCK_TREE_DATABASES)" CLOCK_TREE_WORK=$(CHECKS_WORK)/clock_tree \

@@ -145,12 +145,103 @@ foreach inst [$block getInsts] {
     }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-lfm_figures "after repair_design"
+# long output nets
+# The scan chains end at port buffers that the placer left beside the last register of each
+# chain, 1.6 to 2.9 mm from the scan_out pins in the die's south-east corner (run r08), and
+# repair_design did not buffer those nets on sign-off's parasitics: scan_out[1] kept 2.16 ns of
+# slew at ss. An output net whose driver stands more than 600 um from its pin gets a buf_8 every
+# 300 um or less, the spacing of revision B's repeaters, along the corridor to the east strip and
+# down the strip to the pin (the strip holds no macro). The port keeps its own net, which the
+# last repeater drives.
+proc lfm_port_repeaters {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set spacing [expr {300 * $micron}]
+    set column [expr {[$core xMax] - 12 * $micron}]
+    set added 0
+    set nets 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        if {abs($px - $dx) + abs($py - $dy) <= 600 * $micron} {
+            continue
+        }
+        # the path: east along the driver's row to the strip's column, then along the column
+        set across [expr {abs($column - $dx)}]
+        set length [expr {$across + abs($py - $dy)}]
+        set count [expr {int($length / $spacing)}]
+        set stem "closure_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+        set upstream [odb::dbNet_create $block "${stem}_in"]
+        $driver disconnect
+        $driver connect $upstream
+        for {set index 1} {$index <= $count} {incr index} {
+            set repeater [odb::dbInst_create $block $master "${stem}_$index"]
+            if {$index < $count} {
+                set downstream [odb::dbNet_create $block "${stem}_${index}_out"]
+            } else {
+                set downstream $net
+            }
+            [$repeater findITerm A] connect $upstream
+            [$repeater findITerm X] connect $downstream
+            set step [expr {double($length) * $index / ($count + 1)}]
+            if {$step <= $across} {
+                set x [expr {$dx + ($column > $dx ? 1 : -1) * $step}]
+                set y $dy
+            } else {
+                set x $column
+                set y [expr {$dy + ($py > $dy ? 1 : -1) * ($step - $across)}]
+            }
+            $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+            $repeater setPlacementStatus PLACED
+            set upstream $downstream
+            incr added
+        }
+        incr nets
+    }
+    global_connect
+    utl::info FLW 966 "closure: $added repeaters on $nets output nets"
+}
+lfm_port_repeaters
+lfm_figures "after the output repeaters"
+
+# Electrical repair runs again while it lowers the count of slew and capacitance misses: on run
+# r07 one round left 207 of sign-off's 1,206 slew misses.
+proc lfm_electrical {label} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        if {$misses == 0} {
+            break
+        }
+        repair_design -slew_margin 10 -cap_margin 10
+        lfm_figures "after repair_design, $label round $round"
+        if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] >= $misses} {
+            break
+        }
+    }
+}
+lfm_electrical "first"
 lfm_grouped_sizing 3 10
 lfm_figures "after path-grouped sizing"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
 lfm_figures "after setup repair"
+lfm_electrical "after setup repair"
 repair_timing -hold -hold_margin 0.05
 lfm_figures "after hold repair"
 

@@ -107,8 +107,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks pix_clk]
 
 # scan
 # Each chain lies in one clock domain, and its ports are timed against that clock, a quarter of
-# its period outside. The domain is read from the register that the port meets, and an unstitched
-# port, which meets none, takes pix_clk.
+# its period outside. The domain is read from the register that the port meets through buffers,
+# and an unstitched port, which meets none, takes pix_clk. The walk goes up to 64 cells deep: the
+# closure ECO puts up to nine repeaters on a scan output (run r08), and with a walk of 8 cells
+# scan_out[14] and scan_out[15], whose chains are hclk's, were taken for pix_clk's.
 proc lfm_scan_clock {port} {
     if {[get_property $port direction] eq "input"} {
         lassign {input output} toward away
@@ -116,7 +118,7 @@ proc lfm_scan_clock {port} {
         lassign {output input} toward away
     }
     set nets [get_nets [get_name $port]]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next {}
         foreach pin [get_pins -of_objects $nets -filter "direction == $toward"] {
             set cell [get_cells -of_objects $pin]

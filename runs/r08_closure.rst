@@ -1,0 +1,168 @@
+r08: the base without the register move, and its closure ECO
+=============================================================
+
+RTL of commit ``425f888`` (frozen), on the outline fixed at RTL freeze. Flow of
+commit ``494ab53``, 12 threads in every stage. Synthesis, floorplan and
+placement are r07's databases, which the flow of this commit gives unchanged
+(r07's register move ran in the tree step, and the stages before it have not
+changed since). The tree step and everything after it ran again. The changes
+against r07, each from one of r07's reports:
+
+========================================  ==============================================
+r07 finding                               change
+========================================  ==============================================
+the register move packed about 500        ``config_places.tcl`` removed (commit
+registers over the noise copies; setup    ``db75b4e``)
+-1.067 ns, 1,206 slew misses, routing
+3 h 35 min
+the SRAMs' clock pins, hung on the taps,  a leaf buffer beside every SRAM clock pin
+were the tree's earliest sinks, 0.47 ns   (``clock_tree.tcl``), as the ungated registers
+before the tree's estimate at ss          have
+the tree is balanced on the estimate of   clock nets routed on met3 and met4 only
+clock wires on met3; 2.5% of its global   (``global_route.tcl``)
+route segments were on met1 and met2
+========================================  ==============================================
+
+Clock tree step
+---------------
+
+.. code-block:: none
+
+   [INFO FLW-0941] clock tree pix_clk: 770 leaf drivers, 645 gate copies, 63 leaf buffers, 10 macro leaf buffers
+   [INFO FLW-0942] clock tree pix_clk: h-tree of depth 8 over 3575 x 1089 um
+   [INFO FLW-0943] clock tree pix_clk_trunk: 288 drivers resized, 2 delay buffers, leaf drivers from 3.101 to 3.340 ns, 0.515 ns apart before
+
+``make clock-tree`` on the tree step's database (placement estimate):
+
+===========  =======  ======  ========  =========  ========  ========  =============
+corner       pins     sinks   min ns    mean ns    max ns    skew ns   r07 skew ns
+===========  =======  ======  ========  =========  ========  ========  =============
+slow         sinks    3153    3.194     3.387      3.536     0.343     0.575
+slow         gates    697     2.953     3.033      3.181     0.228     0.279
+typical      sinks    3153    1.876     1.975      2.052     0.176     0.312
+fast         sinks    3153    1.309     1.397      1.452     0.144     0.231
+===========  =======  ======  ========  =========  ========  ========  =============
+
+The SRAMs are no longer the earliest sinks; the earliest and latest are now
+registers (``frame_flags[5]``, ``u_cfg_sync/cfg_alpha_rise[7]``). The repair
+after the tree left -0.16 ns of setup on the estimate and added 1,162 hold
+buffers (r07: -0.43 ns, 983).
+
+Global route
+------------
+
+No overflow; 14.9% of the derated resources used, 3,580,623 um of wire. The
+repair after it started from 227 failing endpoints and ended at -0.08 ns
+(130 cells resized, 14 buffers added), with no hold miss. The stock antenna
+repair inserted about 2,700 diodes and left one net; the margin repair
+(30%) about 3,500, leaving none. The tree nets' global-route segments now lie
+on met3 (57.0%) and met4 (42.2%), with 0.8% on met1 and met2 where they meet
+their pins.
+
+Detailed route
+--------------
+
+The first pass reached no violation at its 8th iteration in 28 minutes
+(r07: 19 iterations, 80 minutes). Two antenna rounds followed (75 violations and
+193 diodes, then 9 and 12 diodes), each routing to no violation, and the last
+check found no antenna violation. Routing took 54 minutes in all (r07: 3 hours
+35 minutes).
+
+The flow's final report (kit's maximum rules) reads +0.20 ns of setup at ss and
+slew misses on the scan outputs and on antenna-diode nets.
+
+``make clock-tree`` on the routed database, with the flow's SPEF:
+
+===========  =======  ======  ========  =========  ========  ========  ======  =============
+corner       pins     sinks   min ns    mean ns    max ns    skew ns   result  r07 skew ns
+===========  =======  ======  ========  =========  ========  ========  ======  =============
+slow         sinks    3153    2.730     3.026      3.295     0.564     pass    1.065
+slow         gates    697     2.496     2.686      2.935     0.439
+typical      sinks    3153    1.589     1.766      1.917     0.328     pass    0.660
+fast         sinks    3153    1.115     1.251      1.360     0.244     pass    0.484
+===========  =======  ======  ========  =========  ========  ========  ======  =============
+
+.. code-block:: none
+
+   6_final slow pix_clk: earliest u_tile_stats/u_psum0/read_pending$_DFF_PN0_/CLK, latest u_cfg_sync/cfg_alpha_rise[7]$_DFF_PN0_/CLK
+   clock tree: PASS
+
+Insertion at most 3.295 ns and skew 0.564 ns at ss meet the limits of 3.5 and
+0.6 ns at every corner on the routed tree.
+
+Sign-off's timing of the routed base
+------------------------------------
+
+``signoff run signoff/lfm.toml --only parasitics,timing -D work=lfm`` on r08,
+whose SPEF the closure ECO reads:
+
+.. code-block:: none
+
+   PASS  parasitics   3 of 3 items passed, 336 s
+   OPEN  electrical   13 of 19 items passed, 336 s
+         fail slew/func/ss_100C_1v60: 961 pins over; worst scan_out[1] 2.16 ns (at most 1), scan_out[2] 1.844 ns (at most 1)
+         fail slew/func/tt_025C_1v80: 3 pins over; worst scan_out[1] 1.576 ns (at most 1), scan_out[2] 1.292 ns (at most 1)
+         fail slew/func/ff_n40C_1v95: 1 pins over; worst scan_out[1] 1.067 ns (at most 1)
+   OPEN  slack        47 of 48 items passed, 336 s
+         fail setup/func/ss_100C_1v60: -0.18634 ns (at least 0), u_cfg_sync/noise_x[168]$_DFF_PN0_/Q to g_lane[0].u_noise_s/e4_slope[8]$_DFF_P_/D; 10 of 8692 endpoints miss, by 0.5905 ns in all
+   PASS  corners      12 of 12 items passed, 337 s
+
+Of the 961 slew misses at ss, 871 are antenna diodes' pins on the nets they
+protect and about 90 are SRAM address and data inputs, held to the SDC's 1 ns.
+The five worst failing paths in sign-off's report run from the noise
+breakpoint ``noise_x[168]`` into lane 0's noise search (-0.186 and -0.109 ns)
+and from lane 1's normalizer (``out_nv[1]``) into lane 1's noise offset
+(-0.075 to -0.047 ns); the closure ECO counts ``noise_x[168]`` on 5 of the 10
+failing endpoints' paths.
+
+Closure ECO
+-----------
+
+``make closure`` (``flow/scripts/closure.tcl`` of this run's final commit) on
+r08's final database, 12 threads, timed with the SPEF above (ss and ff, read
+by ``read_spef -corner``). Its first line equals sign-off's figures again
+(-0.186 ns, 0.590 ns over 10 endpoints, 961 slew misses):
+
+.. code-block:: none
+
+   closure with sign-off's parasitics: setup -0.186 ns (tns -0.590), hold 0.054 ns, slew misses 961, capacitance misses 0
+   closure: 104 repeaters on 16 output nets
+   closure after the output repeaters: setup -0.186 ns (tns -0.590), hold 0.054 ns, slew misses 957, capacitance misses 0
+   closure after repair_design, first round 1: setup -0.186 ns (tns -0.590), hold 0.022 ns, slew misses 0, capacitance misses 0
+   closure: u_cfg_sync/noise_x[168]$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 to sky130_fd_sc_hd__sdfrtp_2, expected 5 paths, cleared 4 endpoints, tns -0.590 to -0.278 ns
+   closure: g_lane[0].u_noise_s/_07589_ sky130_fd_sc_hd__nand3_1 to sky130_fd_sc_hd__nand3_2, expected 5 paths, cleared 1 endpoints, tns -0.278 to -0.239 ns
+   closure: g_lane[1].u_noise_v/_07220_ sky130_fd_sc_hd__nand2_1 to sky130_fd_sc_hd__nand2_2, expected 5 paths, cleared 5 endpoints, tns -0.239 to 0.000 ns
+   closure after path-grouped sizing: setup 0.002 ns (tns 0.000), hold 0.022 ns, slew misses 0, capacitance misses 0
+   closure after setup repair: setup 0.066 ns (tns 0.000), hold 0.022 ns, slew misses 0, capacitance misses 0
+   closure after hold repair: setup 0.066 ns (tns 0.000), hold 0.054 ns, slew misses 0, capacitance misses 0
+   closure: cells 75 resized, 116 added
+   closure: 326 nets to route again
+
+The sixteen scan outputs end at port buffers that placement left beside the
+last register of each chain, 1.6 to 2.9 mm from the ``scan_out`` pins in the
+die's south-east corner; a first closure trial on this database without
+repeaters kept four slew misses after its repairs (sign-off's worst was
+``scan_out[1]`` at 2.16 ns), and was stopped during its routing. The ECO now
+puts a ``buf_8`` at most every 300 um along the corridor and down the east
+strip on every output net whose driver stands more than 600 um from its pin
+(104 repeaters, on the sixteen ``scan_out`` nets only). One round of
+``repair_design`` then cleared the remaining misses, most of them antenna diodes
+on long nets whose drivers it sized up. Three gates sized up by the path-grouped
+sizing cleared the ten failing endpoints (+0.002 ns), and ``repair_timing``
+sized up seven more (+0.066 ns); no base cell moved.
+
+The incremental detailed route reached no violation at its 8th iteration
+(7 minutes); one antenna round (5 diodes) routed clean again, and the last
+check found no antenna violation. The flow's final report (maximum rules) reads
++0.39 ns of setup and one slew miss (``u_bank_b1`` ``din0[28]`` at 1.05 ns).
+
+``make clock-tree`` on the closed database:
+
+===========  =======  ======  ========  =========  ========  ========  ======
+corner       pins     sinks   min ns    mean ns    max ns    skew ns   result
+===========  =======  ======  ========  =========  ========  ========  ======
+slow         sinks    3153    2.730     3.025      3.297     0.567     pass
+slow         gates    697     2.497     2.686      2.937     0.441
+typical      sinks    3153    1.589     1.766      1.918     0.330     pass
+fast         sinks    3153    1.115     1.250      1.361     0.245     pass
+===========  =======  ======  ========  =========  ========  ========  ======
