@@ -110,16 +110,19 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
      - ``pix_clk`` enters at the middle of the south edge, with a met4 trunk to
        the corridor centre and the gates at the leaves.
      - The tree's insertion and skew measured at every corner
-       (``make clock-tree``). Run r07 routed: insertion 2.53 to 3.60 ns and
-       skew 1.07 ns at ss, 0.66 ns typical, 0.48 ns fast, over the registers'
-       and SRAMs' clock pins. Open.
+       (``make clock-tree``). The closed base of run r08 (routed, flow's
+       SPEF): insertion 2.73 to 3.30 ns and skew 0.567 ns at ss, 0.330 ns
+       typical, 0.245 ns fast, over the registers' and SRAMs' clock pins. Met
+       (r07 had missed with 1.07 ns at ss, before every SRAM clock pin got a
+       leaf buffer).
    * - R11
      - medium
      - A 50 um AHB channel gives 97 to 122 vertical tracks for 96 AHB signals
        and the macro's own pins, and is not at the middle.
      - The channel is at least 100 um, with the AHB pins at its mouth.
-     - Global route congestion at the channel. Run r07: no overflow anywhere,
-       the channel included, with 16.1% of the derated routing resources used.
+     - Global route congestion at the channel. Run r08, the base that the
+       closure ECO closed: no overflow anywhere, the channel included, with
+       14.9% of the derated routing resources used.
    * - R12
      - low
      - The 1080p60 blanking was counted at 74.25 MHz, which overstates the

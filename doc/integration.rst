@@ -252,9 +252,12 @@ clock domain, and the chains are shared between the two clocks in proportion to
 their registers, with the ``pix_clk`` chains on the lowest port numbers. The
 chains of one clock differ in length by one register at most. Where a chain
 contains falling-edge registers, they stand at its head. Each ``scan_out`` is
-driven by a buffer beside the last register of its chain. In the RTL
+driven from the last register of its chain through a buffer beside that
+register and a string of ``buf_8`` repeaters along the corridor to its east
+end (closure ECO), from where the net runs 430 um or more to the pin. In the RTL
 ``scan_out`` is tied low, and the chains exist only in the final netlist. The
-flow writes the port, clock and length of each chain beside the final netlist.
+placement step writes the port, clock and length of each chain
+(``scan_chains.txt`` among the flow's results).
 Revision B adds and moves no register, so its chains are those of the base.
 
 =======  ===========  =============  =============================================

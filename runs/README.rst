@@ -6,7 +6,8 @@ Every run of the flow that decided something. Timing is at the slow corner
 sign-off's extracted timing for routed runs (r04: the flow's global-route
 estimate, since sign-off was not run on it). Hold is the worst at any corner.
 Overflow is the global router's, DRC the detailed router's count, and cell area
-the standard cells and taps of the last stage reached.
+the standard cells and taps of the last stage reached. r08c is r08's closed base
+(``make closure``).
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -18,4 +19,6 @@ r04    routed, final report stopped      -1.70    -95.3     -0.14   0         0 
 r05    GDS, sign-off in parts            -0.235   -0.51     met     0         0            --            r05_frozen_rtl.rst
 r06    GDS, whole sign-off               -0.272   -1.79     met     0         0            0.521 mm2     r06_frozen_outline.rst
 r07    GDS, whole sign-off               -1.067   -74.32    met     0         0            0.531 mm2     r07_closure.rst
+r08    GDS, sign-off's timing            -0.186   -0.59     met     0         0            0.531 mm2     r08_closure.rst
+r08c   closure ECO, SIGNOFF PASS         +0.059   0         met     0         0            0.531 mm2     r08_closure.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

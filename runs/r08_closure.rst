@@ -144,8 +144,11 @@ die's south-east corner; a first closure trial on this database without
 repeaters kept four slew misses after its repairs (sign-off's worst was
 ``scan_out[1]`` at 2.16 ns), and was stopped during its routing. The ECO now
 puts a ``buf_8`` at most every 300 um along the corridor and down the east
-strip on every output net whose driver stands more than 600 um from its pin
-(104 repeaters, on the sixteen ``scan_out`` nets only). One round of
+strip's column on every output net whose driver stands more than 600 um from
+its pin (104 repeaters, on the sixteen ``scan_out`` nets only). The strip's
+blockages hold the column's repeaters off, and legalization put them at the
+corridor's east end: 62 of the 104 stand between x 3,411 and 3,703 um and y 430
+and 1,428 um, so the last stretch to each pin, 430 um or more, is unbuffered. One round of
 ``repair_design`` then cleared the remaining misses, most of them antenna diodes
 on long nets whose drivers it sized up. Three gates sized up by the path-grouped
 sizing cleared the ten failing endpoints (+0.002 ns), and ``repair_timing``
@@ -166,3 +169,51 @@ slow         gates    697     2.497     2.686      2.937     0.441
 typical      sinks    3153    1.589     1.766      1.918     0.330     pass
 fast         sinks    3153    1.115     1.250      1.361     0.245     pass
 ===========  =======  ======  ========  =========  ========  ========  ======
+
+Sign-off of the closed base
+---------------------------
+
+Before this run the pending rows of the base's setup, electrical, record and
+clock tree were removed. ``signoff run signoff/lfm.toml -j 4 --record`` on the
+closed base (``build/lfm_closed``, commit ``b0f7525``):
+
+.. code-block:: none
+
+   PASS  crossings    5 of 5 items passed, 595 s
+   PASS  electrical   19 of 19 items passed, 920 s
+   PASS  slack        48 of 48 items passed, 921 s
+   PASS  clocks       16 of 16 items passed, 1425 s
+   PASS  power        4 of 4 items passed, 1652 s
+   PASS  lvs          11 of 11 items passed, 2008 s
+   PASS  routing      6 of 6 items passed, 2097 s
+   PASS  gatesim      18 of 18 items passed, 2280 s
+   PASS  ir           2 of 2 items passed, 2316 s
+   PASS  mutants      2 of 2 items passed, 2497 s
+   PASS  drc          3 of 3 items passed, 3110 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_cycle=2 bench_latency_min_cycles=9 bench_latency_max_cycles=9 synth_cells=59526 die_area_um2=6.9554e+06 core_area_um2=6.7884e+06 cell_area_um2=4.6436e+05 wire_length_um=2.7609e+06 power_mw=102.06 period_ns=12.5 setup_slack_ns=0.059016 hold_slack_ns=0.068661 timed_endpoints=19116 exceptions=7 excepted_endpoints=3776 max_delays_ns=12.5 latency_spread_cycles=0 die_aspect=2
+   SIGNOFF PASS lfm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The other checks (lock, design, size, structure, equiv, coverage, bench,
+antenna, grid, parasitics, corners, placement, constrained, exceptions, sdc,
+macros, rtl) pass too. Setup is +0.059 ns at ss against the ECO's +0.066 ns
+before its routing, and hold +0.069 ns; LVS compared 579,201 instances and
+67,193 nets; the kit's DRC deck ran 236 rules and found nothing (density not
+checked, the SRAMs black boxes); IR drop 0.40% on VDD and 0.39% on VSS, fed at
+the 134 and 136 strap ends; power on the workload 102.06 mW; coverage 100% of
+lines and 99.62% of branches; mutants 29 of 30 and 19 of 20 caught. A first
+start of this run had failed the crossings check on ``scan_out[14]`` and
+``[15]``: the SDC's walk from a scan port to its chain's clock stopped after 8
+cells, short of the registers behind the new repeaters, and took the two hclk
+chains for pix_clk's. The walk now goes 64 cells deep (commit ``b0f7525``), and
+the run was started again from the beginning.
+
+Weaknesses that the run names: 4 of 11,928 equivalence compare points rest on
+20,000 random cycles, not on a proof; sign-off's own notes on the SRAMs (typical
+view only, black boxes to DRC and LVS, power by ``macro_mw``) stand.
+
+Project scripts on the closed base: ``make scan-sim`` PASS (16 chains,
+3,706 registers, 597 cycles), ``make bench-icarus`` PASS, ``make clock-tree``
+PASS (above), ``check_floorplan.tcl`` PASS on the floorplan and the closed
+final database.

@@ -150,9 +150,10 @@ foreach inst [$block getInsts] {
 # chain, 1.6 to 2.9 mm from the scan_out pins in the die's south-east corner (run r08), and
 # repair_design did not buffer those nets on sign-off's parasitics: scan_out[1] kept 2.16 ns of
 # slew at ss. An output net whose driver stands more than 600 um from its pin gets a buf_8 every
-# 300 um or less, the spacing of revision B's repeaters, along the corridor to the east strip and
-# down the strip to the pin (the strip holds no macro). The port keeps its own net, which the
-# last repeater drives.
+# 300 um or less, the spacing of revision B's repeaters, along the corridor to the east strip's
+# column and down it toward the pin. Where the strip's blockages hold a repeater off,
+# legalization puts it in the nearest free rows, at the corridor's east end. The port keeps its
+# own net, which the last repeater drives.
 proc lfm_port_repeaters {} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]

@@ -45,6 +45,19 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name lfm_$library -cell_name lfm [file join $out lfm_$corner.lib]
 
+# The view says in its comment that its SRAM-based figures are estimates.
+set path [file join $out lfm_$corner.lib]
+set channel [open $path]
+set text [read $channel]
+close $channel
+set note "Elberta-LFM at $library. Written by flow/scripts/handoff_views.tcl. The SRAM macros have a typical view only (tt, 1.80 V, 25 C), which stands in at every corner: every figure of a path through an SRAM is an estimate."
+if {[regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text] != 1} {
+    utl::error FLW 950 "hand-off views: no empty comment in $path"
+}
+set channel [open $path w]
+puts -nonewline $channel $text
+close $channel
+
 # abstract, once
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers [file join $out lfm.lef]

@@ -1,0 +1,19 @@
+name,figure,value
+lfm,bench_latency_max_cycles,9
+lfm,bench_latency_min_cycles,9
+lfm,bench_pixels_per_cycle,2
+lfm,cell_area_um2,464362
+lfm,core_area_um2,6.78836e+06
+lfm,die_area_um2,6.95541e+06
+lfm,die_aspect,2
+lfm,excepted_endpoints,3776
+lfm,exceptions,7
+lfm,hold_slack_ns,0.068661
+lfm,latency_spread_cycles,0
+lfm,max_delays_ns,12.5
+lfm,period_ns,12.5
+lfm,power_mw,102.057
+lfm,setup_slack_ns,0.059016
+lfm,synth_cells,59526
+lfm,timed_endpoints,19116
+lfm,wire_length_um,2.76086e+06
