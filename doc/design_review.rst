@@ -36,10 +36,10 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
      - No register moves. The ECO buffers the output nets down the east strip
        to the new pins.
      - Revision B sign-off (clocks, slack, frozen clock tree) and the ECO's
-       cell count. Not signed off yet. On run r07's database the ECO added
-       254 repeaters, moved no register and routed with no violation, with
-       +3.28 ns on the outputs at the 6.5 ns budget on the global-route
-       estimate.
+       cell count. Revision B on r08's closed base: SIGNOFF PASS. The ECO added
+       254 repeaters and resized, moved and removed nothing (sign-off's frozen
+       check, with logic, clock tree and outline kept: 0 changes each); clock
+       slew at most 107.8 ps at tt against 150 ps, and setup +0.059 ns at ss.
    * - R3
      - high
      - With one valid bit per bank, a change from 640 x 480 to 1920 x 1080
@@ -195,7 +195,9 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
        6.5 ns leaves 5.65 ns.
      - Revision B's limits and constraints carry 6.25 ns in and 6.5 ns out.
      - Revision B sign-off with its own constraints. The locked limits now
-       carry 6.25 ns and 6.5 ns. Not signed off yet.
+       carry 6.25 ns and 6.5 ns. Revision B on r08's closed base: SIGNOFF PASS
+       with those budgets; the worst output path at ss has 1.948 ns to spare
+       (``hrdata[28]``), so every pixel output meets 6.5 ns with at least that.
    * - R20
      - medium
      - A one-clock pixel reset during a pending commit. If the request

@@ -217,3 +217,85 @@ Project scripts on the closed base: ``make scan-sim`` PASS (16 chains,
 3,706 registers, 597 cycles), ``make bench-icarus`` PASS, ``make clock-tree``
 PASS (above), ``check_floorplan.tcl`` PASS on the floorplan and the closed
 final database.
+
+Revision B on the closed base
+-----------------------------
+
+``make revb`` (``eco/revb.tcl``, unchanged since commit ``db75b4e``) on the
+closed base's final database, 12 threads:
+
+.. code-block:: none
+
+   [INFO FLW-0940] revision B: 254 repeaters on 127 output nets
+   [INFO FLW-0941] revision B: 453 nets to route again
+
+The incremental detailed route reached no violation at its 4th iteration, and
+the antenna check after it found none, so no antenna round was needed. On the
+global-route estimate the outputs had +3.298 ns at the 6.5 ns budget and
++0.529 ns of hold. The flow's final report reads +0.39 ns of setup. DRT-1231
+did not occur.
+
+Before the run the pending rows of revision B were removed.
+``signoff run signoff/lfm_revb.toml -j 4 --record``:
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed, 581 s
+   PASS  electrical   19 of 19 items passed, 577 s
+   PASS  slack        48 of 48 items passed, 578 s
+   PASS  drc          3 of 3 items passed, 3062 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_cycle=2 bench_latency_min_cycles=9 bench_latency_max_cycles=9 synth_cells=59526 die_area_um2=6.9554e+06 core_area_um2=6.7884e+06 cell_area_um2=4.6818e+05 wire_length_um=2.8287e+06 power_mw=102.45 period_ns=12.5 setup_slack_ns=0.059007 hold_slack_ns=0.068661 timed_endpoints=19116 exceptions=7 excepted_endpoints=3776 max_delays_ns=12.5 latency_spread_cycles=0 die_aspect=2 eco_cells=254
+   SIGNOFF PASS lfm_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Revision B's four exit criteria:
+
+1. Sign-off with its own budgets (6.25 ns in, 6.5 ns out) and pin places:
+   SIGNOFF PASS above. The worst output path at ss has 1.948 ns to spare
+   (``output_setup``: ``u_regs/data_addr[4]`` to ``hrdata[28]``), so every
+   pixel output meets its 6.5 ns budget with at least that.
+2. The frozen check, with logic, clock tree and outline kept:
+
+   .. code-block:: none
+
+      logic pass 0 changes
+      clock_tree pass 0 changes
+      outline pass 0 changes
+
+   Its figures: 254 cells added, 0 removed, 0 resized, 0 moved, 432 nets
+   routed again. No cell moved, so no macro is among the moved cells.
+3. The goal on the sum of added, resized and moved cells: ``eco_cells pass 254
+   (at most 1500)``.
+4. The gate-level runs of revision B's synthesized and final netlists print, in
+   each of their 72 runs:
+
+   .. code-block:: none
+
+      FIGURE pixels_per_cycle 2.000
+      FIGURE latency_min_cycles 9
+      FIGURE latency_max_cycles 9
+
+The other checks pass too: IR drop 0.40% on VDD and 0.39% on VSS, LVS over
+579,303 instances and 67,447 nets, DRC 0, power 102.45 mW, port skew at the
+port registers 0.227 ns for pix_clk at ss (limit 0.5), clock slew at most
+107.8 ps at tt (limit 150).
+
+Hand-off views
+--------------
+
+``make handoff`` (run as ``make -o closure -o revb handoff-base handoff-revb``
+on the databases above) wrote, for each revision, GDS, abstract LEF, final
+netlist, an SDC per mode (func, shift), and SPEF and a Liberty view at the
+slow, typical and fast corners, each corner in a session of its own. Each
+Liberty view's comment names its corner and says that the SRAM-based figures
+are estimates.
+
+Not done in this run
+--------------------
+
+The results above come from databases that the committed flow built in steps:
+r07's synthesis, floorplan and placement (which the flow of commit ``494ab53``
+gives unchanged), r08's tree step and routing, then ``make closure`` and
+``make revb``. ``make signoff`` on a clean checkout, which builds all of it in
+one run, has not been made; release 1.0 waits for it.

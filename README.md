@@ -16,9 +16,9 @@ in [doc/integration.rst](doc/integration.rst) and the review of the plan in
 **Status: both revisions signed off; release 1.0 not declared.** The RTL is
 frozen at commit `425f888` on the outline fixed at RTL freeze. The base is run
 r08 (flow of commit `494ab53`) closed by the closure ECO (`make closure`, flow
-of commit `b0f7525`): `signoff run signoff/lfm.toml` gives @BASE_VERDICT@ on it.
+of commit `b0f7525`): `signoff run signoff/lfm.toml` gives SIGNOFF PASS on it.
 Revision B is `eco/revb.tcl` on that closed base, and `signoff run
-signoff/lfm_revb.toml` gives @REVB_VERDICT@. The project's own checks pass on
+signoff/lfm_revb.toml` gives SIGNOFF PASS. The project's own checks pass on
 the closed base: scan shift simulation, the Icarus four-state runs, the clock
 tree and the floorplan checks. These results come from databases that the
 committed flow builds (r08's synthesis, floorplan and placement are r07's
@@ -30,16 +30,18 @@ records.
 ## Targets and results
 
 The base column is the closed base of run r08 with `signoff run
-signoff/lfm.toml` in full (commit `b0f7525`). The revision B column is
-`eco/revb.tcl` on that closed base with `signoff run signoff/lfm_revb.toml` in
-full. The record is [runs/r08_closure.rst](runs/r08_closure.rst).
+signoff/lfm.toml --record` in full. The revision B column is `eco/revb.tcl` on
+that closed base with `signoff run signoff/lfm_revb.toml --record` in full.
+Both ran on the flow and configurations of commit `b0f7525` with the emptied
+pending list of commit `eca7ce9`; runs/signoff.csv holds their figures, and the
+record is [runs/r08_closure.rst](runs/r08_closure.rst).
 
 | target | limit | base | revision B | state |
 |---|---|---|---|---|
 | throughput | 2 pixels per clock | 2.000 (bench on RTL and both netlists) | 2.000 (both netlists) | met |
 | latency | constant, at most 10 clocks | 9 to 9 | 9 to 9 | met |
-| setup, every mode, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | @BASE_SETUP@ | @REVB_SETUP@ | met |
-| hold, every corner and mode | 50 ps uncertainty | @BASE_HOLD@ | @REVB_HOLD@ | met |
+| setup, every mode, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | +0.059 ns (19,116 endpoints timed) | +0.059 ns; outputs at 6.5 ns with at least 1.948 ns to spare | met |
+| hold, every corner and mode | 50 ps uncertainty | +0.069 ns | +0.069 ns | met |
 | pixel ports | base 5.0 ns; revision B 6.25 ns in, 6.5 ns out | met | met | met |
 | AHB ports, fabric clock | 9 ns outside, 20 ns | met | met | met |
 | pixel-clock tree, own script | insertion at most 3.5 ns, skew at most 0.6 ns | ss 2.73 to 3.30 ns, skew 0.567 ns; tt 0.330 ns; ff 0.245 ns | frozen (sign-off's frozen check) | met |
@@ -47,15 +49,15 @@ full. The record is [runs/r08_closure.rst](runs/r08_closure.rst).
 | electrical | Liberty and SDC slew, capacitance, fanout | no miss at any corner | no miss | met |
 | antenna | no violation | 0 | 0 | met |
 | routing | met1 to met4, no violation, no overflow | 0 router violations, no overflow | 0 | met |
-| static IR drop | 3% per rail, fed at the met5 strap ends, SRAMs at 6 and 4 mW | 0.40% (VDD), 0.39% (VSS) | @REVB_IR@ | met |
-| power | workload, typical corner | @BASE_POWER@ | @REVB_POWER@ | figure |
-| DRC, LVS | no error | @BASE_DRC@; LVS clean | @REVB_DRC@; LVS clean | @DRC_STATE@ |
+| static IR drop | 3% per rail, fed at the met5 strap ends, SRAMs at 6 and 4 mW | 0.40% (VDD), 0.39% (VSS) | 0.40% (VDD), 0.39% (VSS) | met |
+| power | workload, typical corner | 102.06 mW | 102.45 mW | figure |
+| DRC, LVS | no error | DRC 0 (kit deck, 236 rules; density not checked); LVS clean | DRC 0; LVS clean | met |
 | outline | die 6,950,000 to 6,960,000 um², aspect 1.99 to 2.01 | 3,729.72 x 1,864.86 um (6,955,456 um², 2.0) | frozen | met |
 | scan | 16 chains, 25 MHz shift | shift simulation of the closed netlist (597 cycles): PASS; Icarus four-state runs: PASS | no register added or moved | met |
-| revision B ECO size | at most 1,500 cells added, resized or moved | -- | @REVB_ECO@ | met |
+| revision B ECO size | at most 1,500 cells added, resized or moved | -- | 254 added, 0 resized, 0 moved, 0 removed (sign-off's frozen check); logic, clock tree and outline kept | met |
 | size | about 37,000 cells (estimate), ceiling 74,000 | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting | -- | within the ceiling |
-| coverage | 90% lines and branches | @COVERAGE@ | -- | met |
-| mutants | 85% and 70% caught | @MUTANTS@ | -- | met |
+| coverage | 90% lines and branches | 100% lines (723 of 723), 99.62% branches | -- | met |
+| mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | -- | met |
 
 ## What changed to close
 
@@ -72,7 +74,7 @@ the 326 changed nets again. Before and after, at ss:
 
 | figure | r07 | r08 | closed base |
 |---|---|---|---|
-| setup, sign-off | -1.067 ns, 160 endpoints | -0.186 ns, 10 endpoints | @BASE_SETUP_SHORT@ |
+| setup, sign-off | -1.067 ns, 160 endpoints | -0.186 ns, 10 endpoints | +0.059 ns |
 | slew misses, sign-off | 1,206 | 961 | 0 |
 | clock skew, own script | 1.065 ns | 0.564 ns | 0.567 ns |
 | clock insertion, own script | 3.596 ns | 3.295 ns | 3.297 ns |
@@ -90,7 +92,14 @@ the 326 changed nets again. Before and after, at ss:
   when the next frame starts may be processed with a commit copied at that
   frame start (specification, Where requests meet).
 - **DRC scope**: the kit's deck does not check density, and the SRAMs are black
-  boxes to it.
+  boxes to it and to LVS. The SRAMs have a typical timing view only, so every
+  path through one is an estimate at ss and ff, and their power is the 6 and
+  4 mW given to sign-off.
+- **Equivalence**: 4 of 11,928 compare points rest on 20,000 random cycles,
+  not on a proof (sign-off's note).
+- **Scan outputs**: the closure ECO's repeaters stop at the corridor's east
+  end, so the last 430 um or more to each `scan_out` pin is unbuffered; the
+  slew limit is met there.
 - **CI time**: `.ci/run` took 1,501 s on its last run, over the 20 minutes
   aimed at; most of it is the placement of the full-size design.
 
