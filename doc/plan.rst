@@ -565,6 +565,28 @@ is reported on a separate line and is not counted in the skew, because it sits
 one gate delay ahead of its registers by design and is timed by its own
 clock-gating check.
 
+Closure
+-------
+
+The routed base is closed by a scripted ECO on its final database
+(``make closure``, flow/scripts/closure.tcl), so that the repairs see the
+layout as sign-off does. Sign-off first extracts the routed base; the ECO
+reads that SPEF at ss and ff (``read_spef -corner``) and then, in order:
+
+* puts ``buf_8`` repeaters, at most 300 um apart, on every output net whose
+  driver stands more than 600 um from its pin (the scan outputs);
+* repairs slew and capacitance with a 10% margin, again while the misses fall;
+* sizes up the cells that most failing setup paths share, one size at a time,
+  keeping a change only if the total negative slack falls, then runs the
+  resizer's setup repair with a 50 ps margin and hold repair with a 50 ps
+  margin;
+* legalizes with every unchanged cell locked, so that only new and resized
+  cells move, and routes again every net of a changed cell, with antenna
+  rounds after it.
+
+The closed database is the base that sign-off judges and that revision B
+starts from.
+
 Size
 ----
 

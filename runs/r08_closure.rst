@@ -209,6 +209,23 @@ cells, short of the registers behind the new repeaters, and took the two hclk
 chains for pix_clk's. The walk now goes 64 cells deep (commit ``b0f7525``), and
 the run was started again from the beginning.
 
+Before and after, sign-off's figures at ss unless named:
+
+=========================  =================  ===================  ===================
+figure                     r07                r08 (routed)         r08 closed
+=========================  =================  ===================  ===================
+setup                      -1.067 ns, 160     -0.186 ns, 10        +0.059 ns
+                           endpoints          endpoints
+setup TNS                  -74.32 ns          -0.590 ns            0
+hold, every corner         +0.058 ns          +0.054 ns            +0.069 ns
+slew misses                1,206              961                  0
+capacitance misses         13                 0                    0
+clock skew, own script     1.065 ns           0.564 ns             0.567 ns
+clock insertion            3.596 ns           3.295 ns             3.297 ns
+detailed routing           3 h 35 min         54 min               7 min (ECO)
+verdict                    not signed off     (timing only)        SIGNOFF PASS
+=========================  =================  ===================  ===================
+
 Weaknesses that the run names: 4 of 11,928 equivalence compare points rest on
 20,000 random cycles, not on a proof; sign-off's own notes on the SRAMs (typical
 view only, black boxes to DRC and LVS, power by ``macro_mw``) stand.
