@@ -123,9 +123,11 @@ pin drives a single ``sky130_fd_sc_hd__clkbuf_16`` placed at the pin, which
 drives the block's tree, so the chip's clock driver sees a short wire and one
 buffer input. Revision B keeps the base clock tree unchanged.
 
-On the routed base layout of run r06, the mean ``pix_clk`` arrival at the
-block's registers was 2.97 ns at the slow corner, 1.73 ns at the typical corner
-and 1.23 ns at the fast corner. No figure for ``hclk`` has been recorded.
+On the closed base layout (run r08 with the closure ECO, ``make clock-tree``
+with the flow's extraction), the mean ``pix_clk`` arrival at the block's
+registers and SRAMs is 3.03 ns at the slow corner, 1.77 ns at the typical
+corner and 1.25 ns at the fast corner (2.73 to 3.30 ns at the slow corner), and
+the mean ``hclk`` arrival at its registers 2.04, 1.17 and 0.82 ns.
 
 Resets
 ------
