@@ -161,14 +161,16 @@ PICTURE ?= doc/layout.png
 picture:
 	klayout -zz -r scripts/layout_picture.py -rd gds=$(CLOSURE_RESULTS)/6_final.gds -rd png=$(PICTURE)
 
-# sign-off: the layout from a clean checkout, the sign-off command, and the project's own checks
-# of what the command does not measure. Every step runs; the target fails if any failed.
+# sign-off: the layout from a clean checkout, the sign-off command with the release bars (an
+# item on the pending list fails too), and the project's own checks of what the command does not
+# measure. Every step runs; the target fails if any failed. The run compares its figures with
+# runs/signoff.csv and does not write them.
 .PHONY: signoff picture
 
 signoff: closure revb
 	@failed=0; \
-	signoff run signoff/lfm.toml -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/lfm_revb.toml -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/lfm.toml --release -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/lfm_revb.toml --release -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory clock-tree || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus || failed=1; \
