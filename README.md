@@ -55,7 +55,7 @@ record is [runs/r08_closure.rst](runs/r08_closure.rst).
 | outline | die 6,950,000 to 6,960,000 um², aspect 1.99 to 2.01 | 3,729.72 x 1,864.86 um (6,955,456 um², 2.0) | frozen | met |
 | scan | 16 chains, 25 MHz shift | shift simulation of the closed netlist (597 cycles): PASS; Icarus four-state runs: PASS | no register added or moved | met |
 | revision B ECO size | at most 1,500 cells added, resized or moved | -- | 254 added, 0 resized, 0 moved, 0 removed (sign-off's frozen check); logic, clock tree and outline kept | met |
-| size | about 37,000 cells (estimate), ceiling 74,000 | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting | -- | within the ceiling |
+| size | about 37,000 cells (estimate), ceiling 74,000 | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting (sign-off's count of the same netlist: 59,526) | -- | within the ceiling |
 | coverage | 90% lines and branches | 100% lines (723 of 723), 99.62% branches | -- | met |
 | mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | -- | met |
 
