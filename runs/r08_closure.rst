@@ -308,11 +308,39 @@ slow, typical and fast corners, each corner in a session of its own. Each
 Liberty view's comment names its corner and says that the SRAM-based figures
 are estimates.
 
+Repeated from a clean checkout
+------------------------------
+
+``make gds`` in a clean clone of commit ``006d5c2`` (12 threads, the machine
+otherwise running CI for its first half hour) rebuilt the base from the RTL.
+The first 20 hex digits of each database's SHA-1:
+
+======================  ======================  ======================
+database                clean clone             r08
+======================  ======================  ======================
+1_synth.odb             79cec904a33f79d8faf1    79cec904a33f79d8faf1
+2_floorplan.odb         01ac821c743e6a2b6799    01ac821c743e6a2b6799
+3_place.odb             572cfae43dc7805a8c0e    572cfae43dc7805a8c0e
+4_1_cts.odb             33ee639a126aee4945a2    33ee639a126aee4945a2
+5_1_grt.odb             7c0723d9974306ea19e1    7c0723d9974306ea19e1
+5_2_route.odb           caa67c2544dd0da4199b    caa67c2544dd0da4199b
+6_final.odb             69036f793a826c1d0636    69036f793a826c1d0636
+6_final.v               451fd02282d4e3386f89    451fd02282d4e3386f89
+6_final.gds             a282897c0ad89f60eda2    6849ee169e186712703f
+======================  ======================  ======================
+
+The detailed router's violation counts ran the same, iteration for iteration.
+The synthesised netlist differs only in the source paths of its ``src``
+attributes, and the GDS, of equal size, in 2,880 bytes that begin with the
+time stamp in its header; it was not compared further. So r08's placement is
+what the committed flow gives, and the closure ECO started from the database
+that a clean checkout builds.
+
 Not done in this run
 --------------------
 
 The results above come from databases that the committed flow built in steps:
-r07's synthesis, floorplan and placement (which the flow of commit ``494ab53``
-gives unchanged), r08's tree step and routing, then ``make closure`` and
-``make revb``. ``make signoff`` on a clean checkout, which builds all of it in
-one run, has not been made; release 1.0 waits for it.
+r07's synthesis, floorplan and placement, r08's tree step and routing, then
+``make closure`` and ``make revb``. ``make signoff`` on a clean checkout, which
+builds all of it and signs both revisions off in one run, has not been made;
+release 1.0 waits for it.

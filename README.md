@@ -20,12 +20,16 @@ of commit `b0f7525`): `signoff run signoff/lfm.toml` gives SIGNOFF PASS on it.
 Revision B is `eco/revb.tcl` on that closed base, and `signoff run
 signoff/lfm_revb.toml` gives SIGNOFF PASS. The project's own checks pass on
 the closed base: scan shift simulation, the Icarus four-state runs, the clock
-tree and the floorplan checks. These results come from databases that the
-committed flow builds (r08's synthesis, floorplan and placement are r07's
-databases, which the committed flow gives unchanged), but not from one
-`make signoff` on a clean checkout, which is what release 1.0 waits for (see
-Release). Figures come from the runs named in each row; runs/ holds their
-records.
+tree and the floorplan checks.
+
+These results come from databases that the committed flow builds in steps,
+not from one `make signoff` on a clean checkout, which is what release 1.0
+waits for (see Release). A `make gds` from a clean clone of commit `006d5c2`
+(12 threads) gave r08's databases byte for byte at every stage, from
+`1_synth.odb` to `6_final.odb`, on which the closure ECO ran; its synthesised netlist differs
+only in the source paths of the checkout, and its GDS in 2,880 bytes that begin
+with the header's time stamp. Figures come from the runs named in each row;
+runs/ holds their records.
 
 ## Targets and results
 
