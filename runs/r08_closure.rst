@@ -334,7 +334,18 @@ The synthesised netlist differs only in the source paths of its ``src``
 attributes, and the GDS, of equal size, in 2,880 bytes that begin with the
 time stamp in its header; it was not compared further. So r08's placement is
 what the committed flow gives, and the closure ECO started from the database
-that a clean checkout builds.
+that a clean checkout builds. ``make closure`` in the same clone (sign-off's
+parasitics of its routed base, the ECO, the final report and GDS) then logged
+the same figures as above, line for line, and wrote the same closed database:
+
+======================  ======================  ======================
+database                clean clone             signed-off closed base
+======================  ======================  ======================
+6_final.odb             4263e548de78bb747539    4263e548de78bb747539
+6_final.v               3428144f9211543c9552    3428144f9211543c9552
+======================  ======================  ======================
+
+Revision B and the sign-off runs were not repeated in the clone.
 
 Not done in this run
 --------------------

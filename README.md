@@ -28,7 +28,10 @@ waits for (see Release). A `make gds` from a clean clone of commit `006d5c2`
 (12 threads) gave r08's databases byte for byte at every stage, from
 `1_synth.odb` to `6_final.odb`, on which the closure ECO ran; its synthesised netlist differs
 only in the source paths of the checkout, and its GDS in 2,880 bytes that begin
-with the header's time stamp. Figures come from the runs named in each row;
+with the header's time stamp. `make closure` in that clone then gave the
+signed-off closed base's `6_final.odb` byte for byte (sign-off's extraction,
+the ECO and its routing included). Revision B and the two sign-off runs were
+not repeated there. Figures come from the runs named in each row;
 runs/ holds their records.
 
 ## Targets and results
