@@ -7,7 +7,10 @@ sign-off's extracted timing for routed runs (r04: the flow's global-route
 estimate, since sign-off was not run on it). Hold is the worst at any corner.
 Overflow is the global router's, DRC the detailed router's count, and cell area
 the standard cells and taps of the last stage reached. r08c is r08's closed base
-(``make closure``) and r08b revision B on it (``make revb``).
+(``make closure``) and r08b revision B on it (``make revb``). rel1 is the
+release run, ``make signoff`` from a clean checkout of commit ``cf01d27``: it
+rebuilt r08, r08c and r08b with the same databases and signed both revisions
+off with the release bars.
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -22,4 +25,5 @@ r07    GDS, whole sign-off               -1.067   -74.32    met     0         0 
 r08    GDS, sign-off's timing            -0.186   -0.59     met     0         0            0.531 mm2     r08_closure.rst
 r08c   closure ECO, SIGNOFF PASS         +0.059   0         met     0         0            0.531 mm2     r08_closure.rst
 r08b   revision B ECO, SIGNOFF PASS      +0.059   0         met     0         0            0.535 mm2     r08_closure.rst
+rel1   make signoff, clean checkout      +0.059   0         met     0         0            0.531 mm2     release_1_0.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

@@ -353,5 +353,5 @@ Not done in this run
 The results above come from databases that the committed flow built in steps:
 r07's synthesis, floorplan and placement, r08's tree step and routing, then
 ``make closure`` and ``make revb``. ``make signoff`` on a clean checkout, which
-builds all of it and signs both revisions off in one run, has not been made;
-release 1.0 waits for it.
+builds all of it and signs both revisions off in one run, was made later as
+the release run; its record is release_1_0.rst, and it gave the same databases.

@@ -1,0 +1,160 @@
+Release 1.0: ``make signoff`` from a clean checkout
+===================================================
+
+A clean clone of commit ``cf01d27``, with no build folder, beside the project's
+locked limits so that sign-off's lock check compares them. One command, 12
+threads. For parts of the run the machine also ran a placement trial, one
+CI run and the hand-off build (below)::
+
+   make signoff NUM_CORES=12
+
+It started at 22:58 and ended at 03:14 (about 4 h 16 min) with exit status 0.
+In that time it built the base from the RTL (``make gds``: 1 h 31 min, of
+which placement 18 min and detailed routing 49 min), extracted it with
+sign-off and ran the closure ECO (``make closure``: 35 min), built revision B
+(``make revb``: 14 min), ran ``signoff run --release`` on both revisions (53
+and 55 min) and then the project's own checks (7 min).
+
+Sign-off, release bars
+----------------------
+
+``signoff run signoff/lfm.toml --release -j 12`` (lines as printed, notes
+left out):
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        13 of 13 items passed, 21 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  coverage     3 of 3 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  mutants      2 of 2 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  crossings    5 of 5 items passed, 189 s
+   PASS  antenna      1 of 1 items passed, 359 s
+   PASS  placement    4 of 4 items passed, 361 s
+   PASS  grid         7 of 7 items passed, 438 s
+   PASS  parasitics   3 of 3 items passed, 440 s
+   PASS  electrical   19 of 19 items passed, 447 s
+   PASS  slack        48 of 48 items passed, 447 s
+   PASS  corners      12 of 12 items passed, 450 s
+   PASS  gatesim      18 of 18 items passed, 602 s
+   PASS  macros       11 of 11 items passed, 673 s
+   PASS  exceptions   3 of 3 items passed, 761 s
+   PASS  clocks       16 of 16 items passed, 764 s
+   PASS  constrained  19 of 19 items passed, 771 s
+   PASS  sdc          23 of 23 items passed, 794 s
+   PASS  rtl          7 of 7 items passed, 823 s
+   PASS  routing      6 of 6 items passed, 892 s
+   PASS  power        4 of 4 items passed, 951 s
+   PASS  ir           2 of 2 items passed, 1301 s
+   PASS  lvs          11 of 11 items passed, 1861 s
+   PASS  drc          3 of 3 items passed, 3171 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_pixels_per_cycle=2 bench_latency_min_cycles=9 bench_latency_max_cycles=9 synth_cells=59526 die_area_um2=6.9554e+06 core_area_um2=6.7884e+06 cell_area_um2=4.6436e+05 wire_length_um=2.7609e+06 power_mw=102.06 period_ns=12.5 setup_slack_ns=0.059016 hold_slack_ns=0.068661 timed_endpoints=19116 exceptions=7 excepted_endpoints=3776 max_delays_ns=12.5 latency_spread_cycles=0 die_aspect=2
+   SIGNOFF PASS lfm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/lfm_revb.toml --release -j 12``:
+
+.. code-block:: none
+
+   PASS  frozen       3 of 3 items passed, 548 s
+   PASS  slack        48 of 48 items passed, 495 s
+   PASS  electrical   19 of 19 items passed, 491 s
+   PASS  lvs          11 of 11 items passed, 1719 s
+   PASS  drc          3 of 3 items passed, 3241 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lfm_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Revision B's frozen check read ``logic 0 changes``, ``clock_tree 0 changes``
+and ``outline 0 changes``, with 254 cells added, 0 removed, 0 resized, 0 moved
+and 432 nets routed again; its goal ``eco_cells`` read ``254 (at most
+1500)``.
+
+With ``--release`` every check must pass and nothing may stand on the pending
+list, which is empty. The lock check compared the project's copies of the
+locked limits with the locked files (2 of 2 items). The record check compared
+every recorded figure with runs/signoff.csv within 2%, and all equalled it:
+setup +0.059016 ns (revision B +0.059007 ns), hold +0.068661 ns, power
+102.057 mW (102.454 mW), cell area 464,362 um² (468,175 um²).
+
+Project's own checks
+--------------------
+
+.. code-block:: none
+
+   scan registers 3706, on no chain 0
+   compile 149 s, shift of 597 cycles 1 s
+   scan shift: PASS
+   6_final            slow     pix_clk          3153    2.730    3.025    3.297    0.567  spef          64  pass
+   6_final            typical  pix_clk          3153    1.589    1.766    1.918    0.330  spef          67  pass
+   6_final            fast     pix_clk          3153    1.115    1.250    1.361    0.245  spef          69  pass
+   clock tree: PASS
+   pass ahb
+   pass commit
+   PASS utilization 45.37% is 46% within one point
+   PASS the chains hold all 3706 scan registers (3706 found)
+   PASS check_floorplan
+
+The floorplan check ran on the floorplan and on the closed base, and passed
+on both.
+
+The same layout as the signed-off one
+-------------------------------------
+
+Every database equals the one signed off before (runs r08, r08c and r08b, in
+the record of r08), by SHA-1; the first 20 hex digits:
+
+======================================  ======================  ======================
+database                                release run             signed off before
+======================================  ======================  ======================
+base ``1_synth.odb``                    79cec904a33f79d8faf1    79cec904a33f79d8faf1
+base ``3_place.odb``                    572cfae43dc7805a8c0e    572cfae43dc7805a8c0e
+base ``4_1_cts.odb``                    33ee639a126aee4945a2    33ee639a126aee4945a2
+base ``5_2_route.odb``                  caa67c2544dd0da4199b    caa67c2544dd0da4199b
+base ``6_final.odb``                    69036f793a826c1d0636    69036f793a826c1d0636
+closed base ``6_final.odb``             4263e548de78bb747539    4263e548de78bb747539
+closed base ``6_final.v``               3428144f9211543c9552    3428144f9211543c9552
+revision B ``6_final.odb``              e4535b89cbea09a61845    e4535b89cbea09a61845
+revision B ``6_final.v``                1a3f7dae9c61bbc8dbae    1a3f7dae9c61bbc8dbae
+======================================  ======================  ======================
+
+One intermediate database differed: the global route's ``5_1_grt.odb`` (SHA-1
+``75c44b81...`` against ``7c0723d9...``, same size, 37,893 bytes apart). Its
+log, apart from run times, and its route guides were the same, and the routed
+database that the next step wrote from it was the same, so the difference
+does not reach the layout; its cause was not looked for. The clean clone of
+the earlier session had given ``7c0723d9...``.
+
+``scripts/gds_compare.py`` compared the three GDS files (base, closed base and
+revision B) with the earlier ones record by record: each has the same
+13.4 million records, and the only ones that differ are the 480 library and
+structure records that hold time stamps. On a wrong pair (the base's GDS
+against the closed base's) the script reports 9,233,686 other records and
+fails, and on a stream cut short it fails for want of an end record.
+
+Hand-off views
+--------------
+
+``make -o closure -o revb handoff-base handoff-revb`` ran in the same clone,
+on the databases of this run, while the base's sign-off ran (12 min). Its
+GDS, LEF, netlists, SDC files and Liberty views equal those of the earlier
+build; its SPEF files differ in the ``*DATE`` line only, and the GDS files in
+their time stamps only (``scripts/gds_compare.py``).
+
+Not covered by this run
+-----------------------
+
+- ``make handoff`` itself was not run: as written it depends on ``make
+  closure``, which runs sign-off's extraction again, so the views were built
+  with the closure and revision B targets taken as up to date.
+- The run started from commit ``cf01d27``. Later commits change only the
+  README, runs/, ``.ci/run`` and ``scripts/gds_compare.py``; no file that the
+  flow, the ECO stages or sign-off reads.

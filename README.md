@@ -13,35 +13,31 @@ in [doc/integration.rst](doc/integration.rst) and the review of the plan in
 
 ![layout of the closed base (run r08 with the closure ECO): the two macro rows against the north and south edges, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
 
-**Status: both revisions signed off; release 1.0 not declared.** The RTL is
-frozen at commit `425f888` on the outline fixed at RTL freeze. The base is run
-r08 (flow of commit `494ab53`) closed by the closure ECO (`make closure`, flow
-of commit `b0f7525`): `signoff run signoff/lfm.toml` gives SIGNOFF PASS on it.
-Revision B is `eco/revb.tcl` on that closed base, and `signoff run
-signoff/lfm_revb.toml` gives SIGNOFF PASS. The project's own checks pass on
-the closed base: scan shift simulation, the Icarus four-state runs, the clock
-tree and the floorplan checks.
+**Status: release 1.0. Both revisions are signed off.** The RTL is frozen at
+commit `425f888` on the outline fixed at RTL freeze. `make signoff` on a clean
+checkout of commit `cf01d27` (run rel1, [runs/release_1_0.rst](runs/release_1_0.rst))
+built the base from the RTL (run r08's flow), closed it with the closure ECO
+(`make closure`), built revision B on it (`eco/revb.tcl`, `make revb`), and
+gave SIGNOFF PASS for both, `signoff run signoff/lfm.toml --release` and
+`signoff run signoff/lfm_revb.toml --release`, with nothing pending. The
+project's own checks passed in the same run: scan shift simulation, the
+Icarus four-state runs, the clock tree and the floorplan checks.
 
-These results come from databases that the committed flow builds in steps,
-not from one `make signoff` on a clean checkout, which is what release 1.0
-waits for (see Release). A `make gds` from a clean clone of commit `006d5c2`
-(12 threads) gave r08's databases byte for byte at every stage, from
-`1_synth.odb` to `6_final.odb`, on which the closure ECO ran; its synthesised netlist differs
-only in the source paths of the checkout, and its GDS in 2,880 bytes that begin
-with the header's time stamp. `make closure` in that clone then gave the
-signed-off closed base's `6_final.odb` byte for byte (sign-off's extraction,
-the ECO and its routing included). Revision B and the two sign-off runs were
-not repeated there. Figures come from the runs named in each row;
-runs/ holds their records.
+Every database of that run equals, by SHA-1, the one signed off before it in
+steps (runs r08, r08c and r08b), and its GDS files differ from those only in
+their time stamps. Figures come from the runs named in each row; runs/ holds
+their records.
 
 ## Targets and results
 
-The base column is the closed base of run r08 with `signoff run
-signoff/lfm.toml --record` in full. The revision B column is `eco/revb.tcl` on
-that closed base with `signoff run signoff/lfm_revb.toml --record` in full.
-Both ran on the flow and configurations of commit `b0f7525` with the emptied
-pending list of commit `eca7ce9`; runs/signoff.csv holds their figures, and the
-record is [runs/r08_closure.rst](runs/r08_closure.rst).
+The base column is the closed base (run r08 with the closure ECO, r08c), the
+revision B column `eco/revb.tcl` on it (r08b). Sign-off's figures are those of
+`signoff run --record` on each (flow and configurations of commit `b0f7525`,
+record [runs/r08_closure.rst](runs/r08_closure.rst)), which wrote
+runs/signoff.csv. The release run rel1 of commit `cf01d27` gave the same
+figures on the same databases: its record check compared the recorded ones
+within 2%, and each was equal. The own checks' figures (clock tree, scan) are
+from rel1.
 
 | target | limit | base | revision B | state |
 |---|---|---|---|---|
@@ -89,12 +85,14 @@ the 326 changed nets again. Before and after, at ss:
 
 ## Open items
 
-- **Release run**: `make signoff` has not run on a clean checkout; release 1.0
-  is declared once it has (see Release).
 - **Mutants**: one survivor in each set, the SRAM wrapper's read-capture enable
   stuck at 1 (`lfm_sram_512x32.sv`). The captured read data is used only in the
   clock after its read, so capturing in every clock changes power and nothing
-  that a test at the ports can see.
+  that a test at the ports can see. Sign-off's proof that would set such a
+  mutant aside (as it did the same mutant in the tile-statistics SRAMs) does
+  not finish on the state banks. The mutant runs simulate a flattened netlist
+  whose internal nets have generated names, so a bench can watch only the
+  ports there, and no bench check was added for it.
 - **Free order**: pairs of a frame that is cut short and still in the pipeline
   when the next frame starts may be processed with a commit copied at that
   frame start (specification, Where requests meet).
@@ -107,19 +105,40 @@ the 326 changed nets again. Before and after, at ss:
 - **Scan outputs**: the closure ECO's repeaters stop at the corridor's east
   end, so the last 430 um or more to each `scan_out` pin is unbuffered; the
   slew limit is met there.
-- **CI time**: `.ci/run` took 1,501 s on its last run, over the 20 minutes
-  aimed at; most of it is the placement of the full-size design.
+- **CI time**: `.ci/run` took 1,501 s on its last run alone on the machine,
+  over the 20 minutes aimed at. Its function checks and its three placement
+  checks now run beside the placement; with a detailed route running
+  alongside, it passed 8 of 8 in 1,915 s, and it has not been timed alone
+  since. Global placement and its timing-driven repair take about 15 minutes
+  of it. In a trial at 3 threads beside a flow run, a placement without the
+  timing-driven passes (GPL_TIMING_DRIVEN = 0) only moved the time into the
+  resizer's repair (19 minutes, against about 1.5 after a timing-driven
+  placement), so CI keeps the flow's own placement.
+- **`make handoff` repeats the closure**: the closure's extraction step is a
+  phony target, so `make handoff` after `make signoff` runs sign-off's
+  extraction and the closure ECO again (about 40 minutes, same result). The
+  release's views were built with `make -o closure -o revb handoff-base
+  handoff-revb`.
+- **One intermediate database not repeatable**: in the release run the global
+  route's `5_1_grt.odb` differed from the earlier build's in 37,893 bytes,
+  with the same log and route guides; the routed database after it was the
+  same. The cause was not looked for.
 
 [signoff/pending](signoff/pending) lists every open sign-off check; it is
 empty.
 
 ## Release
 
-Release 1.0 is not declared: no `make signoff` from a clean checkout has run.
-The signed-off databases above were built by the committed flow in steps
-(r08, then `make closure` and `make revb`), and each sign-off run was made on
-them; the next step is that run from a clean checkout, after which this
-section names the release, its commit and that run.
+**Release 1.0** is commit `cf01d27`'s design, flow and sign-off
+configuration, signed off by run rel1: `make signoff NUM_CORES=12` on a clean
+checkout of that commit, which ended with exit status 0 after 4 h 16 min
+(record: [runs/release_1_0.rst](runs/release_1_0.rst)). The commits after it
+change only this README, runs/, `.ci/run` and `scripts/gds_compare.py`, none
+of which the flow or sign-off reads. The hand-off views of both revisions were
+built in the same checkout from that run's databases, with the closure and
+revision B targets taken as up to date (`make -o closure -o revb handoff-base
+handoff-revb`), since `make handoff` as written runs sign-off's extraction
+again. What stays open is listed above; none of it is a sign-off check.
 
 ## Tools and commands
 
@@ -146,7 +165,8 @@ The project needs these tools:
 | `make handoff` | GDS, LEF, netlist, SDC per mode, and SPEF and Liberty per corner of both revisions, in build/handoff |
 | `make scan-sim`, `make clock-tree` | scan shift simulation of the closed netlist; clock-tree insertion and skew at every corner |
 | `make ir-sources`, `make unit-places`, `make picture` | IR-drop feed points from the floorplan; where the units sit; the layout picture |
-| `make signoff` | both revisions from a clean checkout, `signoff run` on each and the project's own checks |
+| `make signoff` | both revisions from a clean checkout, `signoff run --release` on each and the project's own checks |
+| `python3 scripts/gds_compare.py A B` | two GDS files record by record, time stamps left out |
 
 The test command is `.ci/run`: the model, the cases, sign-off's function
 checks, the flow through placement, `signoff run --early` on the placed
