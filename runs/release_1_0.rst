@@ -152,9 +152,13 @@ their time stamps only (``scripts/gds_compare.py``).
 Not covered by this run
 -----------------------
 
-- ``make handoff`` itself was not run: as written it depends on ``make
-  closure``, which runs sign-off's extraction again, so the views were built
-  with the closure and revision B targets taken as up to date.
+- The views above were built with the closure and revision B targets taken
+  as up to date. ``make handoff NUM_CORES=12`` as written was run afterwards
+  in the same checkout (66 min, exit status 0): since the closure's
+  extraction step is a phony target, it ran sign-off's extraction, the
+  closure ECO and revision B again, which gave the same closed and revision B
+  databases (SHA-1 ``4263e548...`` and ``e4535b89...``) and the same views
+  (GDS apart from time stamps, SPEF apart from ``*DATE``).
 - The run started from commit ``cf01d27``. Later commits change only the
   README, runs/, ``.ci/run`` and ``scripts/gds_compare.py``; no file that the
   flow, the ECO stages or sign-off reads.

@@ -107,18 +107,18 @@ the 326 changed nets again. Before and after, at ss:
   slew limit is met there.
 - **CI time**: `.ci/run` took 1,501 s on its last run alone on the machine,
   over the 20 minutes aimed at. Its function checks and its three placement
-  checks now run beside the placement; with a detailed route running
-  alongside, it passed 8 of 8 in 1,915 s, and it has not been timed alone
-  since. Global placement and its timing-driven repair take about 15 minutes
+  checks now run beside the placement; it passed 8 of 8 in 1,915 s and in
+  2,110 s, each time with a 12-thread detailed route running alongside, and
+  it has not been timed alone since. Global placement and its timing-driven repair take about 15 minutes
   of it. In a trial at 3 threads beside a flow run, a placement without the
   timing-driven passes (GPL_TIMING_DRIVEN = 0) only moved the time into the
   resizer's repair (19 minutes, against about 1.5 after a timing-driven
   placement), so CI keeps the flow's own placement.
 - **`make handoff` repeats the closure**: the closure's extraction step is a
   phony target, so `make handoff` after `make signoff` runs sign-off's
-  extraction and the closure ECO again (about 40 minutes, same result). The
-  release's views were built with `make -o closure -o revb handoff-base
-  handoff-revb`.
+  extraction, the closure ECO and revision B again (66 minutes in all in the
+  release checkout, same databases). `make -o closure -o revb handoff-base
+  handoff-revb` builds the views alone in 12 minutes.
 - **One intermediate database not repeatable**: in the release run the global
   route's `5_1_grt.odb` differed from the earlier build's in 37,893 bytes,
   with the same log and route guides; the routed database after it was the
@@ -137,8 +137,9 @@ change only this README, runs/, `.ci/run` and `scripts/gds_compare.py`, none
 of which the flow or sign-off reads. The hand-off views of both revisions were
 built in the same checkout from that run's databases, with the closure and
 revision B targets taken as up to date (`make -o closure -o revb handoff-base
-handoff-revb`), since `make handoff` as written runs sign-off's extraction
-again. What stays open is listed above; none of it is a sign-off check.
+handoff-revb`); `make handoff` as written, run there afterwards, rebuilt the
+closure and revision B and gave the same databases and views. What stays open
+is listed above; none of it is a sign-off check.
 
 ## Tools and commands
 
