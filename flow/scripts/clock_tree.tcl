@@ -138,90 +138,65 @@ proc new_driver {master prefix point} {
     return $inst
 }
 
-proc split_box {box} {
-    lassign $box x0 y0 x1 y1
-    if {$x1 - $x0 >= $y1 - $y0} {
-        set middle [expr {($x0 + $x1) / 2.0}]
-        return [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+# fitted tree
+# The taps are split in equal numbers across the longer side of their spread, once for each level,
+# into as many parts as the level's fanout. A driver sits at the centre of the places that it
+# drives, so that its arms reach only where its taps are. Every tap is behind the same number of
+# levels, an odd number, so that every leaf is behind an even number of inverters.
+proc tree_fanouts {count} {
+    if {$count <= 4} {
+        return [list $count]
     }
-    set middle [expr {($y0 + $y1) / 2.0}]
-    return [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    set fanout [expr {int(ceil(sqrt($count / 2.0)))}]
+    if {$fanout <= 4} {
+        return [list 2 $fanout $fanout]
+    }
+    set fanout [expr {int(ceil(sqrt($count / 8.0)))}]
+    return [list 2 2 2 $fanout $fanout]
 }
 
-proc box_centre {box} {
-    lassign $box x0 y0 x1 y1
-    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+proc centre_of {items} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
 }
 
-# An item on the middle line goes to the first half.
-proc split_region {box items} {
-    set halves {}
-    foreach half [split_box $box] {
-        lassign $half x0 y0 x1 y1
-        set mine {}
-        set rest {}
-        foreach item $items {
-            lassign $item iterm x y
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                lappend mine $item
-            } else {
-                lappend rest $item
+# The items of the bottom level are the taps' inputs. An arm of the arm length or more gets a
+# driver of its own at the centre, and shorter arms share one, so that no driver carries two long
+# arms. The inputs of the subtree's drivers are returned, as items at its centre.
+proc build_tree {items fanouts name} {
+    set rest [lrange $fanouts 1 end]
+    set children {}
+    if {[llength $rest]} {
+        foreach group [split_items $items [lindex $fanouts 0]] {
+            if {[llength $group]} {
+                lappend children [build_tree $group $rest $name]
             }
         }
-        lappend halves $half $mine
-        set items $rest
-    }
-    return $halves
-}
-
-proc region_taps {box items depth} {
-    if {$depth == 0} {
-        return [llength [partition $items $::tap_limit]]
-    }
-    set most 0
-    foreach {half mine} [split_region $box $items] {
-        if {[llength $mine]} {
-            set most [expr {max($most, [region_taps $half $mine [expr {$depth - 1}]])}]
+    } else {
+        foreach item $items {
+            lappend children [list $item]
         }
     }
-    return $most
-}
-
-# A region's drivers sit at its centre. An arm of the arm length or more gets a driver of its own,
-# and shorter arms share one. At the bottom, one driver feeds the region's taps, which share its
-# leaf drivers out in equal numbers. The inputs of the region's drivers are returned.
-proc build_region {box items depth name} {
-    set centre [box_centre $box]
-    if {$depth == 0} {
-        set driver [new_driver $::branch_cell ${name}_branch $centre]
-        lappend ::tree_drivers $driver
-        foreach group [split_items $items [llength [partition $items $::tap_limit]]] {
-            set tap [new_driver $::branch_cell ${name}_tap [median_point $group]]
-            lappend ::tree_drivers $tap
-            move_loads $group [[output_pin $tap] getNet]
-            [$tap findITerm A] connect [[output_pin $driver] getNet]
-        }
-        return [list [$driver findITerm A]]
-    }
-    set halves [split_region $box $items]
-    set arm 0.0
-    foreach coordinate [box_centre [lindex $halves 0]] middle $centre {
-        set arm [expr {$arm + abs($coordinate - $middle)}]
-    }
+    lassign [centre_of [concat {*}$children]] cx cy
     set inputs {}
-    set driver ""
-    foreach {half mine} $halves {
-        if {![llength $mine]} {
-            continue
-        }
-        set below [build_region $half $mine [expr {$depth - 1}] $name]
-        if {$driver eq "" || $arm >= $::arm_length} {
-            set driver [new_driver $::branch_cell ${name}_branch $centre]
+    set shared ""
+    foreach child $children {
+        lassign [lindex $child 0] iterm x y
+        set long [expr {abs($x - $cx) + abs($y - $cy) >= $::arm_length}]
+        if {$long || $shared eq ""} {
+            set driver [new_driver $::branch_cell ${name}_branch [list $cx $cy]]
             lappend ::tree_drivers $driver
-            lappend inputs [$driver findITerm A]
+            lappend inputs [item_of [$driver findITerm A]]
+            if {!$long} {
+                set shared $driver
+            }
+        } else {
+            set driver $shared
         }
-        foreach iterm $below {
-            $iterm connect [[output_pin $driver] getNet]
+        foreach item $child {
+            [lindex $item 0] connect [[output_pin $driver] getNet]
         }
     }
     return $inputs
@@ -366,14 +341,13 @@ proc pad {inst leaves target slew_limit} {
 
 # tree per clock
 # Leaf groups load a gate or leaf buffer with 30 fF at most, taps load an inverter with 120 fF at
-# most, and the h-tree is split until no bottom region needs more than six taps.
+# most, and tree arms of 200 um or more have a driver each.
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set leaf_cell sky130_fd_sc_hd__clkbuf_4
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set ::branch_cell sky130_fd_sc_hd__clkinv_16
 set leaf_limit 30
 set ::tap_limit 120
-set region_limit 6
 set ::arm_length 200
 set ::tree_drivers {}
 set trunks {}
@@ -457,27 +431,30 @@ foreach clock [all_clocks] {
     }
     utl::info FLW 941 "clock tree $name: [llength $leaves] leaf drivers, $copies gate copies, [llength $groups] leaf buffers, [llength $macros] macro leaf buffers"
 
-    # h-tree
-    # Arms of one level have equal length, so that the drivers of a level see equal loads. The
-    # depth is even, so that every leaf is behind an even number of inverters.
+    # taps and tree
+    # Release 1.0 spread an inverter h-tree of depth 8 evenly over the whole spread of the leaves,
+    # with a driver at each of its 283 branch points: in sign-off's power report they took 5.5 mW,
+    # and the taps below them 2.2 mW, of the standard cells' 25.2 mW, while most leaves lie in the
+    # middle and east of the corridor. The tree fitted to the taps has a driver for every four taps
+    # or so at its bottom level, and fewer above.
     foreach item $leaves {
         [lindex $item 0] disconnect
     }
-    set xs [lmap item $leaves {lindex $item 1}]
-    set ys [lmap item $leaves {lindex $item 2}]
-    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    set depth 0
-    while {$depth < 16 && [region_taps $box $leaves $depth] > $region_limit} {
-        incr depth 2
+    set taps {}
+    foreach group [partition $leaves $::tap_limit] {
+        set tap [new_driver $::branch_cell ${name}_tap [median_point $group]]
+        lappend ::tree_drivers $tap
+        move_loads $group [[output_pin $tap] getNet]
+        lappend taps [item_of [$tap findITerm A]]
     }
-    set inputs [build_region $box $leaves $depth $name]
-    utl::info FLW 942 [format "clock tree %s: h-tree of depth %d over %.0f x %.0f um" $name $depth \
-        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+    set fanouts [tree_fanouts [llength $taps]]
+    set inputs [lmap item [build_tree $taps $fanouts $name] {lindex $item 0}]
+    utl::info FLW 942 [format "clock tree %s: %d taps below %d levels of fanouts %s" $name [llength $taps] \
+        [llength $fanouts] [join $fanouts ,]]
 
     # root at the pin
     # The port's driver sees only the short wire to the root buffer, which drives the trunk to
-    # the centre of the h-tree.
+    # the tree's top driver.
     set root [odb::dbInst_create $::block [[ord::get_db] findMaster $root_cell] ${name}_root]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set core [$::block getCoreArea]
