@@ -29,7 +29,8 @@ proc group_of {name cell} {
     if {[regexp {_branch_[0-9]+(_delay_[0-9]+)?$} $name]} { return branch }
     if {[regexp {_tap_[0-9]+(_delay_[0-9]+)?$} $name]} { return tap }
     if {[string match *__sdlclkp_* $cell]} { return gate }
-    if {[regexp {^(pix_clk|hclk)_(root|leaf|macro_leaf)} $name]} { return other_clock }
+    if {[regexp {^(pix_clk|hclk)_(root|leaf|macro_leaf|stem)} $name]} { return other_clock }
+    if {[regexp {_delay_[0-9]+$} $name]} { return other_clock }
     if {[regexp {__(s?e?dfx|s?e?dfr|s?e?dfs|s?e?dfb|dlx|dlr|dfxbp|sdfx|sdfr|sedf|edf)} $cell]} { return register }
     if {[string match *sky130_sram* $cell]} { return sram }
     return rest

@@ -11,7 +11,8 @@ power of each group of instances:
   clock_branch   pixel-clock tree drivers above the taps (pix_clk_branch_*, their delay buffers)
   clock_tap      pixel-clock taps (pix_clk_tap_*)
   clock_gate     clock gates (sdlclkp), copies included
-  clock_other    the rest of both trees: root, leaf and SRAM leaf buffers, the fabric clock's tree
+  clock_other    the rest of both trees: root, stand-ins, leaf and SRAM leaf buffers, delay
+                 buffers ahead of gates and stand-ins, the fabric clock's tree
   register       flip-flops and latches
   buffer         other buffers, inverters and delay cells (data path, hold and repair)
   logic          every other cell
@@ -47,9 +48,11 @@ def group_of(name, cell):
         return "clock_tap"
     if "__sdlclkp_" in cell or "__dlclkp_" in cell:
         return "clock_gate"
-    if re.match(r"(pix_clk|hclk)_(root|leaf|macro_leaf|branch|tap)(_\d+)?(_delay_\d+)?$", name):
+    if re.match(r"(pix_clk|hclk)_(root|leaf|macro_leaf|stem|branch|tap)(_\d+)?(_delay_\d+)?$", name):
         return "clock_other"
     if re.search(r"(^|/)clkbuf_(\d+_)+(pix_clk|hclk)", name):
+        return "clock_other"
+    if re.search(r"_delay_\d+$", name) and re.search(r"__clk(buf|dlybuf4s\d+)_\d+$", cell):
         return "clock_other"
     if BUFFER.search(cell):
         return "buffer"

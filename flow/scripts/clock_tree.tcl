@@ -148,7 +148,7 @@ proc tree_fanouts {count} {
         return [list $count]
     }
     set fanout [expr {int(ceil(sqrt($count / 2.0)))}]
-    if {$fanout <= 4} {
+    if {$fanout <= 6} {
         return [list 2 $fanout $fanout]
     }
     set fanout [expr {int(ceil(sqrt($count / 8.0)))}]
@@ -198,6 +198,21 @@ proc build_tree {items fanouts name} {
         foreach item $child {
             [lindex $item 0] connect [[output_pin $driver] getNet]
         }
+    }
+    return $inputs
+}
+
+# A leaf buffer for each group of registers of the leaf limit or less, at the group's median. The
+# buffers' inputs are returned as items.
+proc leaf_buffers {items name} {
+    set inputs {}
+    if {![llength $items]} {
+        return $inputs
+    }
+    foreach group [partition $items $::leaf_limit] {
+        set buffer [new_driver $::leaf_cell ${name}_leaf [median_point $group]]
+        move_loads $group [[output_pin $buffer] getNet]
+        lappend inputs [item_of [$buffer findITerm A]]
     }
     return $inputs
 }
@@ -265,6 +280,17 @@ proc leaves_below {inst} {
     return $pins
 }
 
+# the clock pins two cells below a gate or stand-in, behind its leaf buffers
+proc sinks_below {inst} {
+    set pins {}
+    foreach iterm [loads_of $inst] {
+        foreach sink [loads_of [$iterm getInst]] {
+            lappend pins [sta_pin $sink]
+        }
+    }
+    return $pins
+}
+
 proc family_of {inst} {
     foreach family $::families {
         if {[lsearch -exact $family [[$inst getMaster] getName]] >= 0} {
@@ -302,7 +328,7 @@ proc slow_down {inst leaves target slew_limit} {
 
 # A driver that is still early at every size gets a delay buffer ahead of it, and is sized again.
 proc pad {inst leaves target slew_limit} {
-    set input [$inst findITerm A]
+    set input [$inst findITerm [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     set parent [$input getNet]
     set point [lmap value [$inst getLocation] {expr {double($value) / $::micron}}]
     set buffer [new_driver [lindex $::pad_cells 0] "[$inst getName]_delay" $point]
@@ -340,16 +366,20 @@ proc pad {inst leaves target slew_limit} {
 }
 
 # tree per clock
-# Leaf groups load a gate or leaf buffer with 30 fF at most, taps load an inverter with 120 fF at
-# most, and tree arms of 200 um or more have a driver each.
+# Leaf groups load a leaf buffer with 30 fF at most, the leaf buffers load a gate or stand-in with
+# 45 fF at most, taps load an inverter with 120 fF at most, and tree arms of 200 um or more have a
+# driver each.
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set leaf_cell sky130_fd_sc_hd__clkbuf_4
+set ::leaf_cell sky130_fd_sc_hd__clkbuf_4
+set stem_cell sky130_fd_sc_hd__clkbuf_4
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set ::branch_cell sky130_fd_sc_hd__clkinv_16
-set leaf_limit 30
+set ::leaf_limit 30
+set gate_limit 45
 set ::tap_limit 120
 set ::arm_length 200
 set ::tree_drivers {}
+set ::leaf_drivers {}
 set trunks {}
 foreach clock [all_clocks] {
     set port [$::block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
@@ -359,14 +389,20 @@ foreach clock [all_clocks] {
     set root_net [$port getNet]
     set name [$root_net getName]
 
-    # clock gates at the leaves
-    # Each gate is copied, so that every copy drives one compact group of registers with no
-    # buffer between, because a buffered group adds its tree to the skew between the gate's own
-    # clock pin and its registers.
+    # clock gates above their leaf buffers
+    # Every register group of 30 fF or less has a leaf buffer. A gate drives the leaf buffers of
+    # its own registers, and is copied only where they spread beyond 45 fF of load, each copy
+    # beside its buffers. In release 1.0 each gate was copied down to every group of registers
+    # (645 copies of 697 pixel-clock gates): each copy's clock pin takes its internal power in
+    # every cycle, enabled or not (sign-off's power report: 4.6 mW for the gates), and the 770
+    # leaves loaded 108 taps. A leaf buffer behind a gate switches only while the gate is open.
+    # Ungated registers and the SRAM clock pins have their leaf buffers behind a stand-in buffer
+    # in place of the gate, so that every sink is the same number of cells below the taps.
     set leaves {}
     set registers {}
     set macros {}
     set copies 0
+    set buffers 0
     foreach iterm [$root_net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
@@ -391,10 +427,13 @@ foreach clock [all_clocks] {
             }
         }
         $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+        set buffered [leaf_buffers $loads $name]
+        incr buffers [llength $buffered]
         set index 0
-        foreach group [partition $loads $leaf_limit] {
+        foreach group [partition $buffered $gate_limit] {
             if {$index == 0} {
                 set copy $inst
+                set net $gated_net
             } else {
                 set copy [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_$index"]
                 foreach pin {GATE SCE} {
@@ -402,34 +441,37 @@ foreach clock [all_clocks] {
                 }
                 set net [new_net "[$gated_net getName]_$index"]
                 [$copy findITerm GCLK] connect $net
-                move_loads $group $net
                 incr copies
             }
+            move_loads $group $net
             place_cell $copy [median_point $group]
             lappend leaves [item_of [$copy findITerm CLK]]
+            dict lappend ::leaf_drivers $name $copy
             incr index
         }
     }
 
-    # ungated registers
-    # Their leaf buffer has the drive of a gate, so that both kinds of leaf take the same delay.
-    set groups [partition $registers $leaf_limit]
-    foreach group $groups {
-        set buffer [new_driver $leaf_cell ${name}_leaf [median_point $group]]
-        move_loads $group [[output_pin $buffer] getNet]
-        lappend leaves [item_of [$buffer findITerm A]]
-    }
-
-    # SRAM clock pins
-    # Each takes a leaf buffer beside its pin, as a group of registers does. Hung on a tap
-    # directly, the macros were clocked a gate's delay before the registers: in run r07 they were
-    # the earliest sinks of the tree, 0.47 ns before the tree's own estimate at the slow corner.
+    # ungated registers and SRAM clock pins
+    # Each SRAM clock pin takes a leaf buffer beside it, as a group of registers does. Hung on a
+    # tap directly, the macros were clocked a gate's delay before the registers: in run r07 they
+    # were the earliest sinks of the tree, 0.47 ns before the tree's own estimate at the slow
+    # corner.
+    set buffered [leaf_buffers $registers $name]
+    set ungated [llength $buffered]
     foreach item $macros {
-        set buffer [new_driver $leaf_cell ${name}_macro_leaf [lrange $item 1 2]]
+        set buffer [new_driver $::leaf_cell ${name}_macro_leaf [lrange $item 1 2]]
         move_loads [list $item] [[output_pin $buffer] getNet]
-        lappend leaves [item_of [$buffer findITerm A]]
+        lappend buffered [item_of [$buffer findITerm A]]
     }
-    utl::info FLW 941 "clock tree $name: [llength $leaves] leaf drivers, $copies gate copies, [llength $groups] leaf buffers, [llength $macros] macro leaf buffers"
+    set stems 0
+    foreach group [partition $buffered $gate_limit] {
+        set stem [new_driver $stem_cell ${name}_stem [median_point $group]]
+        move_loads $group [[output_pin $stem] getNet]
+        lappend leaves [item_of [$stem findITerm A]]
+        dict lappend ::leaf_drivers $name $stem
+        incr stems
+    }
+    utl::info FLW 941 "clock tree $name: [expr {$buffers + $ungated}] leaf buffers ($ungated ungated), [llength $macros] macro leaf buffers, [expr {[llength $leaves] - $stems}] clock gates ($copies copies), $stems stand-ins"
 
     # taps and tree
     # Release 1.0 spread an inverter h-tree of depth 8 evenly over the whole spread of the leaves,
@@ -554,6 +596,37 @@ foreach trunk $trunks {
     }
     utl::info FLW 943 [format "clock tree %s: %d drivers resized, %d delay buffers, leaf drivers from %.3f to %.3f ns, %.3f ns apart before" \
         [$trunk getName] $resized $padded [earliest $all_leaves] [latest $all_leaves] $before]
+}
+
+# gates and stand-ins
+# Below the taps, a gate or stand-in whose registers are clocked early is made slower by a size or
+# two, or by a delay buffer ahead of it, which takes out at the sinks the spread of the gates'
+# loads and the gates' own delay against the stand-ins'. Smaller gates take less power too. Their output edge is held to a slew
+# that keeps the leaf buffers' delay close to the rest.
+set leaf_slew 0.35
+lappend ::families {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1} \
+    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+dict for {clock insts} $::leaf_drivers {
+    set all_sinks {}
+    foreach inst $insts {
+        set sinks_of($inst) [sinks_below $inst]
+        lappend all_sinks {*}$sinks_of($inst)
+    }
+    set target [latest $all_sinks]
+    set before [expr {$target - [earliest $all_sinks]}]
+    set resized 0
+    set padded 0
+    foreach inst $insts {
+        if {$target - [latest $sinks_of($inst)] > $::tolerance &&
+            [slow_down $inst $sinks_of($inst) $target $leaf_slew]} {
+            incr resized
+        }
+        if {$target - [latest $sinks_of($inst)] > $pad_threshold} {
+            incr padded [pad $inst $sinks_of($inst) $target $leaf_slew]
+        }
+    }
+    utl::info FLW 944 [format "clock tree %s: %d gates and stand-ins resized, %d delay buffers, sinks from %.3f to %.3f ns, %.3f ns apart before" \
+        $clock $resized $padded [earliest $all_sinks] [latest $all_sinks] $before]
 }
 
 # The stock tree step first clones every inverter of a clock network next to each of its loads,
