@@ -192,6 +192,25 @@ clock-tree:
 	CLOCK_TREE_DATABASES="$(CLOCK_TREE_DATABASES)" CLOCK_TREE_WORK=$(CHECKS_WORK)/clock_tree \
 		openroad -exit -no_init -threads 1 $(ROOT)/scripts/clock_tree.tcl
 
+# power
+# power-split: the standard cells' power by group, from sign-off's own power report of each
+# revision (after `signoff run`), held to release 1.1's target. clock-power: the clock network's
+# power estimated on a database before sign-off (by default the tree step's), for judging a tree.
+POWER_STD_MAX ?= 21.4
+CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+
+.PHONY: power-split clock-power
+
+power-split:
+	@failed=0; \
+	python3 $(ROOT)/scripts/power_split.py signoff/lfm.toml build/signoff/lfm --max-std $(POWER_STD_MAX) || failed=1; \
+	python3 $(ROOT)/scripts/power_split.py signoff/lfm_revb.toml build/signoff/lfm_revb --max-std $(POWER_STD_MAX) || failed=1; \
+	test $$failed -eq 0
+
+clock-power:
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_VIEWS=$(FLOW_WORK)/views \
+		openroad -exit -no_init $(ROOT)/scripts/clock_power.tcl
+
 # IR-drop feed points: the met5 strap ends on the west and east die edges
 .PHONY: ir-sources unit-places
 
@@ -218,6 +237,7 @@ signoff: closure revb
 	@failed=0; \
 	signoff run signoff/lfm.toml --release -j $(NUM_CORES) || failed=1; \
 	signoff run signoff/lfm_revb.toml --release -j $(NUM_CORES) || failed=1; \
+	$(MAKE) --no-print-directory power-split || failed=1; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory clock-tree || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus || failed=1; \

@@ -541,19 +541,35 @@ buffer levels stays 2 ns behind the free registers. The flow therefore builds
 the pixel-clock tree itself, before the stock step (flow/scripts/clock_tree.tcl):
 
 * a ``clkbuf_16`` root at the ``pix_clk`` pin, so that the chip's driver sees a
-  short wire, and a trunk from it to the centre of the register area;
-* an H-tree of inverters with equal arms on each level, long arms with their
-  own drivers, balanced by sizing its inverters from the top down;
-* at the taps, leaf buffers for the registers without a gate and for each
-  SRAM clock pin, and copies of every clock gate, each copy driving one compact
-  group of about 30 fF (four or five registers). A gate copy shares its enable
-  and test enable with the original, so the gating is unchanged and the gates
-  stand at the leaves. Every register and SRAM is thus one leaf cell below a
-  tap; hung on the taps directly, the SRAMs were the earliest sinks of the tree
-  (run r07).
+  short wire, and a trunk from it to the tree's top driver;
+* below the taps, a leaf buffer (``clkbuf_4``) for every compact group of
+  registers of 30 fF or less and one beside each SRAM clock pin. Each clock
+  gate drives the leaf buffers of its own registers, and is copied only where
+  they spread beyond 45 fF, each copy beside its buffers; a copy shares its
+  enable and test enable with the original, so the gating is unchanged. The
+  leaf buffers of the registers without a gate and of the SRAMs hang on
+  stand-in buffers in place of a gate. Every register and SRAM is thus two
+  cells below a tap (a gate or stand-in, then a leaf buffer); hung on the taps
+  directly, the SRAMs were the earliest sinks of the tree (run r07);
+* taps of 120 fF or less over the gates and stand-ins, and a tree of inverters
+  fitted to the taps: split in equal numbers across the longer side of their
+  spread, with fanouts 2, 6 and 6 for the pixel clock, each driver at the centre
+  of what it drives and every arm of 200 um or more with a driver of its own;
+* balance in two steps: the tree's inverters are sized, or given a delay
+  buffer, from the top down until the gates' and stand-ins' clock inputs are
+  within the tolerance of the latest; then each gate or stand-in whose
+  registers are clocked early is made smaller or given a delay buffer, which
+  takes out the spread of their loads at the registers.
+
+Release 1.0 had an H-tree of inverters of depth 8 over the whole spread of the
+leaves and a copy of a gate at every group of registers (645 copies of 697
+pixel-clock gates). Sign-off's power report put 20 of the standard cells' 25 mW
+in the clock network: each copy's clock pin takes power in every cycle, open or
+not, and the H-tree spread its 283 drivers evenly while most registers lie in
+the middle and east of the corridor. Release 1.1's tree (run r09) replaces it.
 
 ``hclk`` gets a root at its pin and the same structure over the fabric
-registers. The stock step is handed only the clock ports and builds nothing.
+registers (fanouts 2, 3 and 3). The stock step is handed only the clock ports and builds nothing.
 The clock nets route on met3 and met4 (``set_routing_layers -clock`` in the
 global-route hook) with the default rule. A rule of twice the
 width and spacing on the nets above the leaf drivers stopped the global router's
@@ -562,8 +578,8 @@ incremental step after the repair (GRT-0183, run r07), so it is not used.
 The pixel clock's insertion and skew are measured over the clock pins of the
 registers and the SRAMs (``make clock-tree``). A clock gate's own clock input
 is reported on a separate line and is not counted in the skew, because it sits
-one gate delay ahead of its registers by design and is timed by its own
-clock-gating check.
+a gate and a leaf buffer ahead of its registers by design and is timed by its
+own clock-gating check.
 
 Closure
 -------

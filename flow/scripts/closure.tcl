@@ -222,6 +222,61 @@ proc lfm_port_repeaters {} {
 lfm_port_repeaters
 lfm_figures "after the output repeaters"
 
+# antenna pins left by the flow's router
+# The flow's last antenna rounds on run r09 left one gate pin over the met1 side-area ratio,
+# on a net that already had a diode elsewhere, which the router's own repair leaves alone
+# (GRT-0243). Each gate pin that check_antennas still reports gets a diode of its own beside it;
+# as an added cell, its net is routed again below.
+proc lfm_antenna_diodes {} {
+    set block [ord::get_db_block]
+    set report [file join $::env(REPORTS_DIR) closure_antennas_before.log]
+    if {[check_antennas -report_file $report] == 0} {
+        utl::info FLW 970 "closure: 0 antenna diodes"
+        return
+    }
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pins {}
+    set net ""
+    set pin ""
+    foreach line $lines {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name mterm]} {
+            set pin [list $net $inst_name $mterm]
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                utl::error FLW 967 "closure: a violation in $report names no pin"
+            }
+            dict set pins $pin 1
+        }
+    }
+    if {![dict size $pins]} {
+        utl::error FLW 971 "closure: check_antennas found violations, and $report names none"
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set index 0
+    foreach key [dict keys $pins] {
+        lassign $key net_name inst_name mterm
+        set net [$block findNet $net_name]
+        set inst [$block findInst $inst_name]
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            utl::error FLW 968 "closure: antenna pin $inst_name/$mterm on $net_name is not in the database"
+        }
+        set diode [odb::dbInst_create $block $master "closure_antenna_$index"]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        utl::info FLW 969 "closure: diode closure_antenna_$index for $inst_name/$mterm on $net_name"
+        incr index
+    }
+    global_connect
+    utl::info FLW 970 "closure: $index antenna diodes"
+}
+lfm_antenna_diodes
+
 # Electrical repair runs again while it lowers the count of slew and capacitance misses: on run
 # r07 one round left 207 of sign-off's 1,206 slew misses.
 proc lfm_electrical {label} {
