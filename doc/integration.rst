@@ -16,7 +16,7 @@ and scan chains. Revision B is an ECO on the base layout. It gives the pixel
 ports larger budgets outside the block and moves the 127 pixel output pins from
 the middle of the east edge to its southern third. Its output registers stay
 where the base placed them, and each output net runs down the east strip through
-two ``sky130_fd_sc_hd__buf_8`` repeaters to its new pin.
+two ``sky130_fd_sc_hd__buf_4`` repeaters to its new pin (``buf_8`` in release 1.0).
 
 Outline and pins
 ----------------
