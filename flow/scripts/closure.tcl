@@ -293,6 +293,55 @@ proc lfm_electrical {label} {
     }
 }
 lfm_electrical "first"
+
+# SRAM outputs over their capacitance limit
+# repair_design left one SRAM output pin on run r09 over the macro's 30 fF limit
+# (u_state_banks/u_bank_b2/u_macro/dout0[19]), since it does not buffer a net at a macro's pin.
+# Each macro output pin that the checker still names gets a buf_2 beside it, which takes the net
+# and leaves the pin only the short wire to its input.
+proc lfm_macro_outputs {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report {
+        report_check_types -max_capacitance -violators
+    }
+    set buffers 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm [string map {\\ {}} $mterm]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+            utl::error FLW 972 "closure: $pin_name is not an output pin of a macro"
+        }
+        set net [$iterm getNet]
+        set stem "closure_macro_out_$buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $stem]
+        set pin_net [odb::dbNet_create $block ${stem}_in]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 973 "closure: $stem on $pin_name"
+        incr buffers
+    }
+    global_connect
+    utl::info FLW 974 "closure: $buffers buffers at macro output pins"
+}
+lfm_macro_outputs
+lfm_figures "after the macro output buffers"
 lfm_grouped_sizing 3 10
 lfm_figures "after path-grouped sizing"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
