@@ -458,12 +458,57 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verb
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# A pin without an access point
+# On run r09 the incremental route stopped three times with DRT-1231 on
+# u_cfg_sync/cfg_ratio_v[6]'s RESET_B, a register that no changed cell stands beside (none within
+# 10 um), also with the changed cells padded and the nets of every cell within 5 um of them
+# routed again. When the router names such a pin, the nets of its cell and of every cell within
+# 5 um of it lose their wires, and the route runs again, five times at most.
+proc lfm_detailed_route {route_args} {
+    set block [ord::get_db_block]
+    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name mterm]} {
+            error $message
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "closure: the router named $inst_name, which is not in the database"
+        }
+        set box [$inst getBBox]
+        set nets {}
+        set cells 0
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] + $reach > [$box xMin] && [$other_box xMin] - $reach < [$box xMax]
+                    && [$other_box yMax] + $reach > [$box yMin] && [$other_box yMin] - $reach < [$box yMax]} {
+                incr cells
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 975 "closure: $inst_name/$mterm had no access point; the wires of [dict size $nets] nets of $cells cells within 5 um of it are routed again"
+    }
+}
+lfm_detailed_route $route_args
 
 # Rerouted long nets can break the antenna rule again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_args
+    lfm_detailed_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log
 
