@@ -362,10 +362,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-# A changed cell keeps a site free on either side. On run r09 the closure's incremental route
-# stopped twice with DRT-1231 on u_cfg_sync/cfg_ratio_v[6]'s RESET_B, an untouched register
-# whose pin a legalized cell beside it had left without an access point, also with the nets of
-# every cell within 5 um routed again.
+# A changed cell keeps a site free on either side, so that it covers no neighbour's pin access.
+# It was added on run r09 against a DRT-1231 that it did not remove on its own (see the route
+# below).
 set_placement_padding -instances [lmap name [dict keys $changed] {get_cells [string map {\\ {}} $name]}] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
