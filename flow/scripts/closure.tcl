@@ -461,9 +461,13 @@ if {[info exists ::env(OR_SEED)]} {
 # On run r09 the incremental route stopped three times with DRT-1231 on
 # u_cfg_sync/cfg_ratio_v[6]'s RESET_B, a register that no changed cell stands beside (none within
 # 10 um), also with the changed cells padded and the nets of every cell within 5 um of them
-# routed again. When the router names such a pin, the nets of its cell and of every cell within
-# 5 um of it lose their wires, and the route runs again, five times at most.
+# routed again; routed again around that one cell, the next try stopped on another register of
+# the same reset net, and the wires that the stopped routes had written left thousands of shorts.
+# When the router names such a pin, the nets of every cell on the pin's net and of every cell
+# within 5 um of one of them lose their wires, as does every net routed again so far, and the
+# route runs again, five times at most.
 proc lfm_detailed_route {route_args} {
+    global dirty
     set block [ord::get_db_block]
     set reach [expr {5 * [$block getDbUnitsPerMicron]}]
     for {set attempt 1} {1} {incr attempt} {
@@ -477,29 +481,45 @@ proc lfm_detailed_route {route_args} {
             error $message
         }
         set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "closure: the router named $inst_name, which is not in the database"
+        if {$inst eq "NULL" || [$inst findITerm [string map {\\ {}} $mterm]] eq "NULL"} {
+            error "closure: the router named $inst_name/$mterm, which is not in the database"
         }
-        set box [$inst getBBox]
+        # every cell on the pin's net, and every cell within 5 um of one of them
+        set boxes {}
+        foreach iterm [[[$inst findITerm [string map {\\ {}} $mterm]] getNet] getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
         set nets {}
         set cells 0
         foreach other [$block getInsts] {
             set other_box [$other getBBox]
-            if {[$other_box xMax] + $reach > [$box xMin] && [$other_box xMin] - $reach < [$box xMax]
-                    && [$other_box yMax] + $reach > [$box yMin] && [$other_box yMin] - $reach < [$box yMax]} {
-                incr cells
-                foreach iterm [$other getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                        dict set nets [$net getName] $net
+            foreach box $boxes {
+                if {[$other_box xMax] + $reach > [$box xMin] && [$other_box xMin] - $reach < [$box xMax]
+                        && [$other_box yMax] + $reach > [$box yMin] && [$other_box yMin] - $reach < [$box yMax]} {
+                    incr cells
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                            dict set nets [$net getName] $net
+                        }
                     }
+                    break
                 }
+            }
+        }
+        # The failed route may have written wires of the nets that it was routing: every net
+        # routed again so far loses its wires once more.
+        foreach name [dict keys $dirty] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                dict set nets $name $net
             }
         }
         dict for {name net} $nets {
             odb::dbWire_destroy [$net getWire]
+            dict set dirty $name 1
         }
-        utl::info FLW 975 "closure: $inst_name/$mterm had no access point; the wires of [dict size $nets] nets of $cells cells within 5 um of it are routed again"
+        utl::info FLW 975 "closure: $inst_name/$mterm had no access point; the wires of [dict size $nets] nets of $cells cells on or within 5 um of its net are routed again"
     }
 }
 lfm_detailed_route $route_args
