@@ -108,6 +108,9 @@ proc lfm_grouped_sizing {rounds count} {
             lassign $row cell paths deficit
             set instance [get_cells $cell]
             set master [get_property $instance ref_name]
+            if {[dict exists $::lfm_registers $cell]} {
+                continue
+            }
             set larger [lfm_larger $master]
             if {$larger eq ""} {
                 continue
@@ -129,6 +132,18 @@ proc lfm_grouped_sizing {rounds count} {
         }
     }
 }
+
+# registers
+# The repairs leave every register as it is. On run r09 the path-grouped sizing had sized up two
+# registers of u_cfg_sync (sdfrtp_2 to sdfrtp_4), whose reset net, routed again for them, then
+# stopped the incremental route with DRT-1231 on other registers of that net, five times in a
+# row; release 1.0's closure had sized no register.
+set ::lfm_registers {}
+foreach cell [all_registers -cells] {
+    dict set ::lfm_registers [get_full_name $cell] 1
+}
+set_dont_touch [all_registers -cells]
+utl::info FLW 976 "closure: [dict size $::lfm_registers] registers held as they are"
 
 # repairs
 # Every base cell is locked, so that only new and resized cells move when the changes are
@@ -395,61 +410,13 @@ dict for {name kind} $changed {
         }
     }
 }
-# So do the nets of every cell within 5 um of a changed one: on run r09 the incremental route
-# stopped on such a neighbour's pin, whose access point a legalized cell now covered (DRT-1231),
-# as revision B's had on run r06. The changed cells are binned by 20 um, so that each cell is
-# compared only with those near it.
-set reach [expr {5 * $micron}]
-set bin [expr {20 * $micron}]
-set bins {}
-dict for {name kind} $changed {
-    set box [[$block findInst $name] getBBox]
-    set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    lassign $near x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-            dict lappend bins "$bx,$by" $near
-        }
-    }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set close 0
-    for {set bx [expr {[$box xMin] / $bin}]} {!$close && $bx <= [$box xMax] / $bin} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin}]} {!$close && $by <= [$box yMax] / $bin} {incr by} {
-            if {![dict exists $bins "$bx,$by"]} {
-                continue
-            }
-            foreach near [dict get $bins "$bx,$by"] {
-                lassign $near x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set close 1
-                    break
-                }
-            }
-        }
-    }
-    if {$close} {
-        incr neighbours
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set dirty [$net getName] 1
-            }
-        }
-    }
-}
 foreach name [dict keys $dirty] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 964 "closure: [dict size $dirty] nets to route again, with those of $neighbours cells within 5 um of a changed one"
+utl::info FLW 964 "closure: [dict size $dirty] nets to route again"
 global_route -end_incremental
 global_connect
 
@@ -535,5 +502,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+unset_dont_touch [all_registers -cells]
 write_db $::env(CLOSURE_RESULT)
 write_sdc -no_timestamp [file rootname $::env(CLOSURE_RESULT)].sdc
