@@ -134,16 +134,20 @@ proc lfm_grouped_sizing {rounds count} {
 }
 
 # registers
-# The repairs leave every register as it is. On run r09 the path-grouped sizing had sized up two
-# registers of u_cfg_sync (sdfrtp_2 to sdfrtp_4), whose reset net, routed again for them, then
-# stopped the incremental route with DRT-1231 on other registers of that net, five times in a
-# row; release 1.0's closure had sized no register.
+# The repairs size no register. On run r09 the path-grouped sizing had sized up two registers of
+# u_cfg_sync (sdfrtp_2 to sdfrtp_4), whose reset net, routed again for them, then stopped the
+# incremental route with DRT-1231 on other registers of that net in every try; release 1.0's
+# closure had sized no register. Every flip-flop and latch cell is left out of the resizer's
+# choice, and the path-grouped sizing skips the registers. (Held as don't-touch instead, the
+# registers stopped repair_design with RSZ-3006, since it then could not buffer their inputs.)
 set ::lfm_registers {}
 foreach cell [all_registers -cells] {
     dict set ::lfm_registers [get_full_name $cell] 1
 }
-set_dont_touch [all_registers -cells]
-utl::info FLW 976 "closure: [dict size $::lfm_registers] registers held as they are"
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf*
+    */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__sdlclkp*
+    */sky130_fd_sc_hd__dlclkp*}]
+utl::info FLW 976 "closure: [dict size $::lfm_registers] registers, none of them sized"
 
 # repairs
 # Every base cell is locked, so that only new and resized cells move when the changes are
@@ -502,6 +506,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-unset_dont_touch [all_registers -cells]
 write_db $::env(CLOSURE_RESULT)
 write_sdc -no_timestamp [file rootname $::env(CLOSURE_RESULT)].sdc
