@@ -236,7 +236,10 @@ x 3,728.92, half a strap width inside the die edges) from the floorplan
 database into ``signoff/lfm.sources.toml``, which the sign-off of both
 revisions reads. The SRAMs have no power data, so each 512x32 SRAM is counted at
 6 mW and each 256x32 SRAM at 4 mW, 56 mW for the ten. These are assumed
-figures. The power of the logic comes from the testbench's sustained workload.
+figures. Sign-off adds them to the SRAMs' own Liberty power, which covers their
+clock pins only (20.9 mW for the ten on the workload), so each SRAM counts at
+about 8.2 or 5.5 mW: 76.9 mW for the ten, which is on the safe side for the
+drop. The power of the logic comes from the testbench's sustained workload.
 
 The 3% is the block's share only. The chip's own drop up to the strap ends adds
 to it and must be budgeted at chip level. The measured drop, with the run that

@@ -15,7 +15,8 @@ power of each group of instances:
                  buffers ahead of gates and stand-ins, the fabric clock's tree
   register       flip-flops and latches
   buffer         other buffers, inverters and delay cells (data path, hold and repair)
-  logic          every other cell
+  logic          every other cell with a function
+  physical       fill, decap, tap and antenna-diode cells
 
 The standard cells are every group but the two SRAM lines. The total of all lines must equal
 sign-off's power_mw in the run's report.json within 0.01 mW, or the script fails. With --max-std
@@ -31,10 +32,11 @@ import tomllib
 from pathlib import Path
 
 GROUPS = ["sram_liberty", "sram_assumed", "clock_branch", "clock_tap", "clock_gate", "clock_other",
-          "register", "buffer", "logic"]
+          "register", "buffer", "logic", "physical"]
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 REGISTER = re.compile(r"__(s?e?df[a-z]*|dl[a-z]*|dfbbn|dfbbp|dfrbp|dfrtn|dfrtp|dfsbp|dfstp|dfxbp|dfxtp|"
                       r"sdf[a-z]*|sedf[a-z]*|edf[a-z]*)_\d+$")
+PHYSICAL = re.compile(r"__(fill|decap|tapvpwrvgnd|diode|fakediode)_\d+$")
 BUFFER = re.compile(r"__(buf|inv|clkbuf|clkinv|clkinvlp|bufinv|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|"
                     r"dlymetal6s\dk?s?|lpflow_[a-z]*buf[a-z]*)_\d+$")
 
@@ -42,6 +44,8 @@ BUFFER = re.compile(r"__(buf|inv|clkbuf|clkinv|clkinvlp|bufinv|bufbuf|clkdlybuf4
 def group_of(name, cell):
     if cell.startswith("sky130_sram_"):
         return "sram_liberty"
+    if PHYSICAL.search(cell):
+        return "physical"
     if re.match(r"pix_clk_branch_\d+(_delay_\d+)?$", name):
         return "clock_branch"
     if re.match(r"pix_clk_tap_\d+(_delay_\d+)?$", name):
@@ -145,7 +149,7 @@ def main():
         sys.exit(f"power split: FAIL, {report} has no power_mw figure")
     for group in GROUPS:
         count = "--" if group == "sram_assumed" else str(cells[group])
-        print(f"{group:14s} {count:>7s} cells {milliwatts[group]:9.3f} mW")
+        print(f"{group:14s} {count:>7s} cells {round(milliwatts[group], 3) + 0.0:9.3f} mW")
     print(f"{'standard cells':14s} {sum(cells[g] for g in GROUPS if not g.startswith('sram')):7d} cells "
           f"{standard:9.3f} mW")
     print(f"{'total':14s} {'':13s} {total:9.3f} mW (sign-off's power_mw {signed:.3f} mW)")
