@@ -13,28 +13,28 @@ in [doc/integration.rst](doc/integration.rst) and the review of the plan in
 
 ![layout of the closed base (run r08 with the closure ECO): the two macro rows against the north and south edges, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
 
-**Status: release 1.0. Both revisions are signed off.** The RTL is frozen at
-commit `425f888` on the outline fixed at RTL freeze. `make signoff` on a clean
-checkout of commit `cf01d27` (run rel1, [runs/release_1_0.rst](runs/release_1_0.rst))
-built the base from the RTL (run r08's flow), closed it with the closure ECO
-(`make closure`), built revision B on it (`eco/revb.tcl`, `make revb`), and
-gave SIGNOFF PASS for both, `signoff run signoff/lfm.toml --release` and
-`signoff run signoff/lfm_revb.toml --release`, with nothing pending. The
-project's own checks passed in the same run: scan shift simulation, the
-Icarus four-state runs, the clock tree and the floorplan checks.
+**Status: release 1.0 is signed off; release 1.1, a power recovery of both
+revisions, is being closed.** Release 1.0 is commit `cf01d27` (run rel1), and
+the Release section says how to rebuild it. Release 1.1 keeps release 1.0's
+RTL (frozen at commit `425f888`), ports, outline and timing targets and changes
+the clock tree (specification, Clock tree): a tree fitted to where the
+registers are, and each clock gate above the leaf buffers of its own registers,
+in place of release 1.0's H-tree over the whole corridor and a gate copy at
+every group of registers. Its run r09
+([runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)) routed the base
+with no router violation; on that routed base before the closure ECO,
+sign-off's power check read `power_mw` 97.914 mW and `make power-split` put the
+standard cells at 21.005 mW (release 1.0: 102.06 and 25.15 mW; target 21.4 mW),
+and `make clock-tree` read a pixel-clock skew of 0.453 ns at ss, 0.251 at tt and
+0.172 at ff, insertion at most 3.273 ns (release 1.0's routed base: 0.564 ns,
+3.295 ns). The closure ECO of r09 and the sign-off of both revisions are the
+open steps of release 1.1; the table below is release 1.0's until they pass.
 
 Every database of rel1 equals, by SHA-1, the one signed off before it in
 steps (runs r08, r08c and r08b), apart from the global route's intermediate
 `5_1_grt.odb`, whose only difference is explained under Release, and its GDS
 files differ from those only in their time stamps. Figures come from the runs
 named in each row; runs/ holds their records.
-
-A clean checkout of the later commit `cf02165`, whose Makefile builds the
-closure and revision B as file targets, rebuilt the signed-off databases
-(equal by SHA-1) and the same views with `make handoff`, and sign-off gave SIGNOFF PASS for both revisions on them
-with the same figures; the project's own checks passed too (run rel2,
-[runs/rel2_rebuild.rst](runs/rel2_rebuild.rst); `make signoff`'s steps were
-run by hand there, the two sign-off runs side by side).
 
 ## Targets and results
 
@@ -60,8 +60,9 @@ from rel1.
 | electrical | Liberty and SDC slew, capacitance, fanout | no miss at any corner | no miss | met |
 | antenna | no violation | 0 | 0 | met |
 | routing | met1 to met4, no violation, no overflow | 0 router violations, no overflow | 0 | met |
-| static IR drop | 3% per rail, fed at the met5 strap ends, SRAMs at 6 and 4 mW | 0.40% (VDD), 0.39% (VSS) | 0.40% (VDD), 0.39% (VSS) | met |
-| power | workload, typical corner | 102.06 mW | 102.45 mW | figure |
+| static IR drop | 3% per rail, fed at the met5 strap ends, at sign-off's total power (SRAMs at their Liberty power plus 6 and 4 mW) | 0.40% (VDD), 0.39% (VSS) | 0.40% (VDD), 0.39% (VSS) | met |
+| power (release 1.0) | workload, typical corner; each SRAM at its Liberty clock-pin power (20.91 mW for the ten) plus the assumed 6 or 4 mW (56 mW) | 102.06 mW | 102.45 mW | figure |
+| standard-cell power (release 1.0; release 1.1 target at most 21.4 mW) | workload, tt, SRAM instances left out (`make power-split`) | 25.15 mW (run rel2's power report) | 25.54 mW | release 1.1: open |
 | DRC, LVS | no error | DRC 0 (kit deck, 236 rules; density not checked); LVS clean | DRC 0; LVS clean | met |
 | outline | die 6,950,000 to 6,960,000 um², aspect 1.99 to 2.01 | 3,729.72 x 1,864.86 um (6,955,456 um², 2.0) | frozen | met |
 | scan | 16 chains, 25 MHz shift | shift simulation of the closed netlist (597 cycles): PASS; Icarus four-state runs: PASS | no register added or moved | met |
@@ -120,10 +121,26 @@ the 326 changed nets again. Before and after, at ss:
   timing-driven passes or the repair passes CI; `make place`, `.ci/run --full`
   and `make signoff` run them. Record: [runs/ci_placement.rst](runs/ci_placement.rst).
 
+- **Release 1.1**: the closure ECO of run r09 and the sign-off of both
+  revisions (record [runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)).
+  The closure's incremental route stopped with DRT-1231 on registers of
+  `u_cfg_sync`'s reset net in its first tries; the ECO now routes again, from a
+  clean start, around every cell of a net that the router names. `make signoff`
+  from a clean checkout of release 1.1 has not been run.
+
 [signoff/pending](signoff/pending) lists every open sign-off check; it is
 empty.
 
 ## Release
+
+Release 1.0 rebuilds from its commit, in a clean clone:
+
+    git clone <this repository> lfm-1.0 && cd lfm-1.0 && git checkout cf01d27
+    make signoff NUM_CORES=12
+
+Its build gives rel1's databases by SHA-1 (run rel2 showed it for commit
+`cf02165`, whose design and flow are release 1.0's), and its own README its
+figures.
 
 **Release 1.0** is commit `cf01d27`'s design, flow and sign-off
 configuration, signed off by run rel1: `make signoff NUM_CORES=12` on a clean
@@ -187,6 +204,8 @@ The project needs these tools:
 | `make handoff` | GDS, LEF, netlist, SDC per mode, and SPEF and Liberty per corner of both revisions, in build/handoff |
 | `make scan-sim`, `make clock-tree` | scan shift simulation of the closed netlist; clock-tree insertion and skew at every corner |
 | `make ir-sources`, `make unit-places`, `make picture` | IR-drop feed points from the floorplan; where the units sit; the layout picture |
+| `make power-split` | the standard cells' power by group from sign-off's power report of each revision, held to 21.4 mW (run by `make signoff`) |
+| `make clock-power` | the clock network's power estimated on a database before sign-off (default: the tree step's), for judging a tree |
 | `make signoff` | both revisions from a clean checkout, `signoff run --release` on each and the project's own checks |
 | `python3 scripts/gds_compare.py A B` | two GDS files record by record, time stamps left out |
 | `openroad -python -exit -no_init scripts/odb_compare.py A B` | two databases part by part: instances, nets and guides, access points, pin-access indices, top-level pins, blockages |
@@ -197,6 +216,8 @@ checks, CI's own placement of the design at full size (`make ci-place`),
 `signoff run --early` on it and the placement and floorplan checks. It ends
 with a line `N passed, M failed`, and took 914 s on a clean clone of commit
 `cf02165` alone on the machine (run ci2,
-[runs/ci_placement.rst](runs/ci_placement.rst)). `.ci/run --full` runs the
+[runs/ci_placement.rst](runs/ci_placement.rst)). On a clean clone of commit
+`8604a29` (release 1.1's tree and power targets) it passed 9 of 9 in 1,048 s,
+with run r09's closure ECO running beside it (run ci3). `.ci/run --full` runs the
 same on the flow's own placement (`make place`); with that placement CI took
 2,113 s (run ci1, commit `985dbe8`).
