@@ -12,7 +12,9 @@ release run, ``make signoff`` from a clean checkout of commit ``cf01d27``: it
 rebuilt r08, r08c and r08b with the same databases and signed both revisions
 off with the release bars. rel2 is ``make handoff`` from a clean checkout of
 commit ``cf02165``, with the closure and revision B as file targets, and the
-sign-off of both revisions on its databases.
+sign-off of both revisions on its databases. r09 is release 1.1's power
+recovery (new clock tree); its WNS is the closure ECO's reading of sign-off's
+extraction of the routed base, and its closure is open.
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -29,4 +31,5 @@ r08c   closure ECO, SIGNOFF PASS         +0.059   0         met     0         0 
 r08b   revision B ECO, SIGNOFF PASS      +0.059   0         met     0         0            0.535 mm2     r08_closure.rst
 rel1   make signoff, clean checkout      +0.059   0         met     0         0            0.531 mm2     release_1_0.rst
 rel2   make handoff, clean checkout      +0.059   0         met     0         0            0.531 mm2     rel2_rebuild.rst
+r09    routed; closure ECO not routed    -0.195   -0.35     met     0         0            --            r09_power_recovery.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

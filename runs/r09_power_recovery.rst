@@ -144,7 +144,38 @@ try    commit      change in the closure ECO                                    
                    route runs again                                              ``RESET_B``), and the third stood at 4,406
                                                                                  faults (3,578 shorts), left by wires that the
                                                                                  stopped routes had written; stopped
-5      ``ab2b120`` after such a stop, every net routed again so far loses its   @@TRY5@@
-                   wires once more, with those of every cell on the named
-                   pin's net and within 5 um of one
+5      ``ab2b120`` after such a stop, every net routed again so far loses its   two stops (``cfg_ratio_v[6]``, then
+                   wires once more, with those of every cell on the named        ``noise_x[183]``); the third route fell from
+                   pin's net and within 5 um of one                              12,185 faults to 4,709 in three iterations,
+                                                                                 on the same course as try 4, and was stopped
+6      ``d107557`` registers held don't-touch through the repairs; only the     ``repair_design`` stopped with RSZ-3006 (it
+                   changed cells' nets routed again (no neighbours)              could not buffer the registers' inputs)
+7      ``def5a29`` the register cells don't-use through the repairs in place    setup +0.056 ns, hold +0.052 ns on sign-off's
+                   of don't-touch; the grouped sizing skips registers            parasitics, 70 cells resized and 121 added,
+                                                                                 302 nets to route; DRT-1231 again on
+                                                                                 ``cfg_ratio_v[6]`` and then ``noise_x[183]``,
+                                                                                 and the third route stood at 1,167 faults
+                                                                                 for 60 iterations; stopped at the session's
+                                                                                 end
 =====  ==========  ===========================================================  ===============================================
+
+The closure of r09 is therefore open. Try 7 sized no register, so the reset net
+of ``u_cfg_sync`` is routed again for another reason: a cell that the repairs
+add on it (most likely a ``repair_design`` buffer for the slew misses, 857 of
+them at the start) or a neighbour's change. The next step is to find that
+cell in try 7's change list and keep the reset nets out of the ECO, or to clear
+the wires around every pin of each reset net that the ECO routes again before
+its first route. Release 1.0's closure (run r08c) routed 326 nets with no
+such stop.
+
+State at the end of the session
+-------------------------------
+
+Release 1.1 is not signed off. Built and measured: r09's tree step, routed
+base, its sign-off power (``--only parasitics,power``) and its clock tree. Not
+run: a closed base, revision B on it, the sign-off of either revision, the
+hand-off views, and ``make signoff`` from a clean checkout. runs/signoff.csv
+still holds release 1.0's figures.
+
+Layout picture: not made for r09 (``doc/layout.png`` is release 1.0's closed
+base).

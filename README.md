@@ -27,8 +27,10 @@ sign-off's power check read `power_mw` 97.914 mW and `make power-split` put the
 standard cells at 21.005 mW (release 1.0: 102.06 and 25.15 mW; target 21.4 mW),
 and `make clock-tree` read a pixel-clock skew of 0.453 ns at ss, 0.251 at tt and
 0.172 at ff, insertion at most 3.273 ns (release 1.0's routed base: 0.564 ns,
-3.295 ns). The closure ECO of r09 and the sign-off of both revisions are the
-open steps of release 1.1; the table below is release 1.0's until they pass.
+3.295 ns). The closure ECO of r09 did not route (Open items), so release 1.1
+has no closed base and no sign-off yet; the table below is release 1.0's.
+Figures of this paragraph: run r09 on commits `ce9f1b7` (tree) and `8604a29`
+(routed base).
 
 Every database of rel1 equals, by SHA-1, the one signed off before it in
 steps (runs r08, r08c and r08b), apart from the global route's intermediate
@@ -121,12 +123,18 @@ the 326 changed nets again. Before and after, at ss:
   timing-driven passes or the repair passes CI; `make place`, `.ci/run --full`
   and `make signoff` run them. Record: [runs/ci_placement.rst](runs/ci_placement.rst).
 
-- **Release 1.1**: the closure ECO of run r09 and the sign-off of both
-  revisions (record [runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)).
-  The closure's incremental route stopped with DRT-1231 on registers of
-  `u_cfg_sync`'s reset net in its first tries; the ECO now routes again, from a
-  clean start, around every cell of a net that the router names. `make signoff`
-  from a clean checkout of release 1.1 has not been run.
+- **Release 1.1 is not closed**: the closure ECO of run r09 did not route.
+  In seven tries its incremental route stopped with DRT-1231 on `RESET_B` pins
+  of registers on `u_cfg_sync`'s reset net (`cfg_ratio_v[6]`, `noise_x[183]`),
+  and the routes that ran after clearing around that net stood at 1,167 to
+  4,406 faults (record [runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)).
+  So there is no closed base or revision B of release 1.1, no sign-off run of
+  either, no hand-off views, and `make signoff` from a clean checkout has not
+  been run; `make closure` at this commit does not finish. runs/signoff.csv,
+  the layout picture and the integration notes' clock arrivals are release
+  1.0's. Revision B's standard-cell power, with its repeaters now `buf_4`, is
+  unmeasured and expected near the 21.4 mW target (base 21.0 mW before the
+  closure plus revision B's repeaters).
 
 [signoff/pending](signoff/pending) lists every open sign-off check; it is
 empty.
