@@ -42,7 +42,9 @@
       "+test=pix_reset",
       "+test=ahb_reset",
       "+test=ahb",
-      "+test=blanking"
+      "+test=blanking",
+      "+test=overrun_commit",
+      "+test=late_size"
     ]
   },
   "spec": "doc/plan.rst",

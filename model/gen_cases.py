@@ -1080,6 +1080,71 @@ def run_blanking(case):
     case.frame(image(), 128, hblank=0, vblank=0)
 
 
+def flat_image(width, lines, long, short, very_short):
+    """every pixel alike"""
+    return np.tile(np.array([long, short, very_short], np.int64), (lines, width, 1))
+
+
+def run_overrun_commit(case):
+    """A commit written during a complete frame that the next frame start overruns is copied at
+    that frame start. The pairs of the complete frame still in the pipeline keep its
+    configuration, and the new frame uses the commit."""
+    config = sized(case.model.staging, 64, 32)
+    case.bring_up(config)
+    case.frame(flat_image(64, 32, 0, 0, 0), 64, hblank=16, vblank=600)
+    flat = flat_image(64, 32, 100, 200, 1)
+
+    new = sized(config, 64, 32, flag_boost=255, ratio_s=0x0200)
+
+    def commit():
+        case.handoff()
+        case.stage(new)
+        case.write(COMMIT, 1)
+        case.model.request_seen = True
+
+    # the last pair at edge n, no pair at n+1 and n+2, the next frame start at n+3
+    case.frame(flat, 64, hblank=16, vblank=2, at={4: commit})
+    case.frame(flat, 64, hblank=16, vblank=512)
+    event = case.pause()
+    case.poll(COMMIT, 0, 1)
+    case.expect_status(OVERRUN)
+    case.resume(event)
+    case.frame(flat, 64, hblank=16, vblank=0)
+
+
+def run_late_size(case):
+    """A commit copied after a complete frame, while pairs past that frame's width still arrive,
+    changes neither those pairs (outside pairs under the frame's own size) nor the extent that
+    the frame's bank records."""
+    config = sized(case.model.staging, 256, 64, led_min_flags=4, alpha_rise=255)
+    case.bring_up(config)
+    flagged = flat_image(256, 64, 100, 200, 1)
+    for _ in range(3):
+        case.frame(flagged, 256, vblank=512)
+
+    small = sized(config, 64, 64)
+    case.commit_between(small)
+    plain = flat_image(256, 64, 1000, 70, 4)
+    for _ in range(2):
+        case.frame(plain, 64, vblank=512)
+
+    large = sized(small, 256, 64)
+
+    def commit():
+        case.handoff()
+        case.stage(large)
+        case.write(COMMIT, 1)
+
+    # 32 pairs a line, and 128 in the last line: the frame is complete at x = 62 of line 63, and
+    # the copy comes while the rest of that line arrives
+    case.frame(plain, 64, vblank=512, lengths={63: 128}, at={6: commit})
+    event = case.pause()
+    case.model.copy()
+    case.poll(COMMIT, 0, 1)
+    case.resume(event)
+    case.frame(plain, 256, vblank=0)
+
+
 RUNS = [
     ("workload", run_workload),
     ("basic", run_basic),
@@ -1090,6 +1155,8 @@ RUNS = [
     ("ahb_reset", run_ahb_reset),
     ("ahb", run_ahb),
     ("blanking", run_blanking),
+    ("overrun_commit", run_overrun_commit),
+    ("late_size", run_late_size),
 ]
 
 

@@ -236,6 +236,7 @@ class Lfm:
         self.banks = [Bank(), Bank()]
         self.write_bank = 1
         self.started = False
+        self.frame = None
         self.complete = False
         self.damaged = False
         self.line_complete = False
@@ -248,6 +249,12 @@ class Lfm:
         self.sums = None
         self.old_words = None
         self.old_hist = None
+
+    @property
+    def config(self):
+        """the configuration that a pair uses: its frame's own, or the active one before the first
+        frame start"""
+        return self.frame if self.started else self.active
 
     def idle(self, clocks):
         self.clocks += clocks
@@ -285,12 +292,16 @@ class Lfm:
             self.request_seen = False
         self.pixel_status |= faults
 
+        # the frame's own configuration: every pair up to the next frame start, outside pairs
+        # after the frame's end too, uses it, whatever is copied meanwhile
+        self.frame = self.active.copy()
+
         # bank swap
         self.write_bank ^= 1
         self.banks[self.write_bank].valid = False
         old = self.banks[self.write_bank ^ 1]
-        tile_w = self.active.tile_w
-        tile_h = self.active.tile_h
+        tile_w = self.frame.tile_w
+        tile_h = self.frame.tile_h
         self.old_words = np.zeros((tile_h, tile_w), np.int64)
         self.old_hist = np.zeros((tile_h, tile_w), bool)
         if old.valid:
@@ -308,7 +319,7 @@ class Lfm:
         self.y = 0
 
     def line_start(self):
-        if self.started and not self.complete and self.y < self.active.height and not self.line_complete:
+        if self.started and not self.complete and self.y < self.config.height and not self.line_complete:
             self.pixel_status |= LINE_LENGTH
             self.damaged = True
         self.y += 1
@@ -322,11 +333,11 @@ class Lfm:
         self.finished_bank = None
         if not self.damaged:
             words = self.update()
-            self.finished_bank = (self.write_bank, words, self.active.tile_w, self.active.tile_h)
+            self.finished_bank = (self.write_bank, words, self.config.tile_w, self.config.tile_h)
 
     # per-pixel stages
     def normalize(self, long, short, very_short):
-        cfg = self.active
+        cfg = self.config
         long = np.asarray(long, np.int64)
         short = np.asarray(short, np.int64)
         very_short = np.asarray(very_short, np.int64)
@@ -339,7 +350,7 @@ class Lfm:
         return n_long, n_short, n_very_short, sat_long, sat_short, sat_very_short
 
     def noise(self, value):
-        cfg = self.active
+        cfg = self.config
         value = np.asarray(value, np.int64)
         starts = np.array(cfg.noise_x, np.int64)
         bases = np.array(cfg.noise_n, np.int64)
@@ -380,8 +391,8 @@ class Lfm:
         return first, second, fraction
 
     def interpolate(self, x, y):
-        tile_w = self.active.tile_w
-        tile_h = self.active.tile_h
+        tile_w = self.config.tile_w
+        tile_h = self.config.tile_h
         conf = self.old_words & 0xFF
         tx0, tx1, fx = self.axis(x, tile_w)
         ty0, ty1, fy = self.axis(y, tile_h)
@@ -394,7 +405,7 @@ class Lfm:
 
     def blend(self, base, base_select, bright, bright_select, n_short, n_very_short, sat_short,
               sat_very_short, flag, level, exposure, inside):
-        cfg = self.active
+        cfg = self.config
         use_short = (exposure == 1) & ~sat_short
         use_very_short = (exposure == 2) & ~sat_very_short
         substitute = np.where(use_short, n_short, np.where(use_very_short, n_very_short, bright))
@@ -437,7 +448,7 @@ class Lfm:
 
     # temporal update
     def update(self):
-        cfg = self.active
+        cfg = self.config
         tile_w = cfg.tile_w
         tile_h = cfg.tile_h
         tile_y, tile_x = np.mgrid[0:tile_h, 0:tile_w]
@@ -451,7 +462,7 @@ class Lfm:
         return self.update_tiles(old, hist, flags, flags_v, brightness, lines)
 
     def update_tiles(self, old, hist, flags, flags_v, brightness, lines):
-        cfg = self.active
+        cfg = self.config
         conf = old & 0xFF
         persist = (old >> 8) & 0xF
         mean = (old >> 12) & 0xFFFF
@@ -503,7 +514,7 @@ class Lfm:
         self.next_x = first + 2 * count
         self.clocks += count
 
-        cfg = self.active
+        cfg = self.config
         inside = self.started & (x < cfg.width) & (self.y < cfg.height)
         if not inside.all():
             self.pixel_status |= OUTSIDE

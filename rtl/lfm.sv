@@ -150,6 +150,8 @@ module lfm #(
   logic        d2_damaged;
   logic        write_bank;
   logic        pix_idle;
+  logic        pix_frame_start;
+  logic        pix_started;
   logic        evt_early_frame;
   logic        evt_line_length;
   logic        evt_outside;
@@ -167,6 +169,8 @@ module lfm #(
     .ack_done           (ack_done),
     .ack_cancel         (ack_cancel),
     .idle               (pix_idle),
+    .frame_start        (pix_frame_start),
+    .started            (pix_started),
     .stg_enable         (stg_enable),
     .stg_tile_w         (stg_tile_w),
     .stg_height         (stg_height),
@@ -236,6 +240,8 @@ module lfm #(
     .d2_damaged      (d2_damaged),
     .write_bank      (write_bank),
     .idle            (pix_idle),
+    .frame_start     (pix_frame_start),
+    .started         (pix_started),
     .evt_early_frame (evt_early_frame),
     .evt_line_length (evt_line_length),
     .evt_outside     (evt_outside),

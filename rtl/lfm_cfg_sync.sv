@@ -8,6 +8,8 @@ module lfm_cfg_sync #(
   output logic                   ack_done,
   output logic                   ack_cancel,
   input  logic                   idle,
+  input  logic                   frame_start,
+  input  logic                   started,
   input  logic                   stg_enable,
   input  logic [5:0]             stg_tile_w,
   input  logic [10:0]            stg_height,
@@ -60,29 +62,38 @@ module lfm_cfg_sync #(
   );
 
   // handshake, ack_cancel is never high while armed
-  logic armed;
-  logic copy;
+  // A copy loads each group of active registers in the clock in which a frame's first pair
+  // reaches the stage that reads the group: the frame size and the normalization values as the
+  // pair enters decode, the noise table one clock later and the blend values four. So a copy at a
+  // frame start reaches the pairs of that frame and none ahead of it. The copy is answered after
+  // the last group, which keeps the staging registers locked until then.
+  logic       armed;
+  logic       copy;
+  logic [4:1] copy_late;
 
-  assign copy = armed & request_seen & ~ack_done & idle;
+  assign copy = armed & request_seen & ~ack_done & ~(|copy_late) & idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed      <= 1'b0;
       ack_done   <= 1'b0;
       ack_cancel <= 1'b0;
+      copy_late  <= '0;
     end else begin
       armed      <= armed | ~request_seen;
-      ack_done   <= copy | (ack_done & request_seen);
+      ack_done   <= copy_late[4] | (ack_done & request_seen);
       ack_cancel <= request_seen & ~armed;
+      copy_late  <= {copy_late[3:1], copy};
     end
   end
 
-  // active registers
-  logic                    copy_clk;
-  logic [SEGMENTS*24-1:24] noise_x;
+  // The gates also open in reset. A reset that is already low at time zero has no falling edge
+  // in simulation, and the defaults must still load.
+  logic copy_clk;
+  logic noise_clk;
+  logic blend_clk;
+  logic frame_clk;
 
-  // The gate also opens in reset. A reset that is already low at time zero has no
-  // falling edge in simulation, and the defaults must still load.
   lfm_clock_gate u_copy_gate (
     .clk     (clk),
     .enable  (copy | ~rst_n),
@@ -90,49 +101,130 @@ module lfm_cfg_sync #(
     .gclk    (copy_clk)
   );
 
+  lfm_clock_gate u_noise_gate (
+    .clk     (clk),
+    .enable  (copy_late[1] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  lfm_clock_gate u_blend_gate (
+    .clk     (clk),
+    .enable  (copy_late[4] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (blend_clk)
+  );
+
+  // Frame size and normalization values: the values of the frame in progress, which its pairs
+  // use up to the next frame start, pairs past the frame's end too. A copy before the first frame
+  // start, or at a frame start, loads them at once. A copy between frames is held in the next
+  // values and loaded at the next frame start.
+  logic        apply_copy;
+  logic        apply_next;
+  logic [5:0]  next_tile_w;
+  logic [10:0] next_height;
+  logic [15:0] next_ratio_s;
+  logic [15:0] next_ratio_v;
+  logic [11:0] next_sat_level;
+
+  assign apply_copy = copy & (frame_start | ~started);
+  assign apply_next = frame_start & ~copy;
+
+  lfm_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (apply_copy | apply_next | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
   always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_enable         <= 1'b1;
-      cfg_tile_w         <= 6'd60;
-      cfg_height         <= 11'd1080;
-      cfg_ratio_s        <= 16'h0100;
-      cfg_ratio_v        <= 16'h1000;
-      cfg_sat_level      <= 12'd4032;
+      next_tile_w    <= 6'd60;
+      next_height    <= 11'd1080;
+      next_ratio_s   <= 16'h0100;
+      next_ratio_v   <= 16'h1000;
+      next_sat_level <= 12'd4032;
+    end else begin
+      next_tile_w    <= stg_tile_w;
+      next_height    <= stg_height;
+      next_ratio_s   <= stg_ratio_s;
+      next_ratio_v   <= stg_ratio_v;
+      next_sat_level <= stg_sat_level;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tile_w    <= 6'd60;
+      cfg_height    <= 11'd1080;
+      cfg_ratio_s   <= 16'h0100;
+      cfg_ratio_v   <= 16'h1000;
+      cfg_sat_level <= 12'd4032;
+    end else if (apply_copy) begin
+      cfg_tile_w    <= stg_tile_w;
+      cfg_height    <= stg_height;
+      cfg_ratio_s   <= stg_ratio_s;
+      cfg_ratio_v   <= stg_ratio_v;
+      cfg_sat_level <= stg_sat_level;
+    end else begin
+      cfg_tile_w    <= next_tile_w;
+      cfg_height    <= next_height;
+      cfg_ratio_s   <= next_ratio_s;
+      cfg_ratio_v   <= next_ratio_v;
+      cfg_sat_level <= next_sat_level;
+    end
+  end
+
+  // update values, read by the jobs, which end before a copy between frames
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_motion_dx      <= 3'd0;
       cfg_motion_dy      <= 3'd0;
       cfg_led_min_flags  <= 11'd64;
-      cfg_flag_boost     <= 8'd64;
       cfg_alpha_rise     <= 8'd64;
       cfg_alpha_fall     <= 8'd16;
       cfg_persist_frames <= 4'd4;
+    end else begin
+      cfg_motion_dx      <= stg_motion_dx;
+      cfg_motion_dy      <= stg_motion_dy;
+      cfg_led_min_flags  <= stg_led_min_flags;
+      cfg_alpha_rise     <= stg_alpha_rise;
+      cfg_alpha_fall     <= stg_alpha_fall;
+      cfg_persist_frames <= stg_persist_frames;
+    end
+  end
+
+  // noise table, read at the segment search
+  logic [SEGMENTS*24-1:24] noise_x;
+
+  always_ff @(posedge noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int k = 1; k < SEGMENTS; k++) begin
         noise_x[24*k +: 24] <= 24'(k << 19);
       end
       for (int k = 0; k < SEGMENTS; k++) begin
         cfg_noise_n[16*k +: 16] <= 16'(256 * (k + 1));
       end
-      cfg_noise_g        <= '0;
+      cfg_noise_g <= '0;
     end else begin
-      cfg_enable         <= stg_enable;
-      cfg_tile_w         <= stg_tile_w;
-      cfg_height         <= stg_height;
-      cfg_ratio_s        <= stg_ratio_s;
-      cfg_ratio_v        <= stg_ratio_v;
-      cfg_sat_level      <= stg_sat_level;
-      cfg_motion_dx      <= stg_motion_dx;
-      cfg_motion_dy      <= stg_motion_dy;
-      cfg_led_min_flags  <= stg_led_min_flags;
-      cfg_flag_boost     <= stg_flag_boost;
-      cfg_alpha_rise     <= stg_alpha_rise;
-      cfg_alpha_fall     <= stg_alpha_fall;
-      cfg_persist_frames <= stg_persist_frames;
-      noise_x            <= stg_noise_x[SEGMENTS*24-1:24];
-      cfg_noise_n        <= stg_noise_n;
-      cfg_noise_g        <= stg_noise_g;
+      noise_x     <= stg_noise_x[SEGMENTS*24-1:24];
+      cfg_noise_n <= stg_noise_n;
+      cfg_noise_g <= stg_noise_g;
     end
   end
 
   assign cfg_noise_x = {noise_x, 24'd0};
+
+  // blend values, read at the blend weight
+  always_ff @(posedge blend_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_enable     <= 1'b1;
+      cfg_flag_boost <= 8'd64;
+    end else begin
+      cfg_enable     <= stg_enable;
+      cfg_flag_boost <= stg_flag_boost;
+    end
+  end
 
   // pixel status, an event wins over the clear by a copy
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,6 +27,8 @@ module lfm_input (
   output logic        d2_damaged,
   output logic        write_bank,
   output logic        idle,
+  output logic        frame_start,
+  output logic        started,
   output logic        evt_early_frame,
   output logic        evt_line_length,
   output logic        evt_outside,
@@ -62,12 +64,10 @@ module lfm_input (
   end
 
   // position of the captured pair
-  logic        frame_start;
   logic        line_start;
   logic [9:0]  pair_x;
   logic [9:0]  next_pair_x;
   logic [10:0] next_y;
-  logic        started;
   logic        next_started;
 
   assign frame_start = e1_valid && e1_sof;
@@ -90,7 +90,8 @@ module lfm_input (
 
   assign next_started = started || e1_sof;
 
-  // frame decode
+  // frame decode, by the size of the pair's own frame (cfg_tile_w and cfg_height change only at
+  // a frame start)
   logic [10:0] last_line;
   logic        next_inside;
   logic        next_seg_end;
@@ -207,7 +208,7 @@ module lfm_input (
 
   // A frame start ends the frame before it and drops its jobs, so a pending commit
   // is copied then even when that frame never completed. The first pair's decode
-  // does not read the active registers, which apply from its next stage on.
+  // does not depend on the frame size, which applies from its next stage on.
   assign idle = frame_start || !frame_open && !jobs_pending && engine_idle;
 
 endmodule
