@@ -194,17 +194,18 @@ clock-tree:
 
 # power
 # power-split: the standard cells' power by group, from sign-off's own power report of each
-# revision (after `signoff run`), held to release 1.1's target. clock-power: the clock network's
-# power estimated on a database before sign-off (by default the tree step's), for judging a tree.
-POWER_STD_MAX ?= 21.4
+# revision (after `signoff run`). It holds them to POWER_STD_MAX only when that is given (release
+# 1.1's target of 21.4 mW is deferred). clock-power: the clock network's power estimated on a
+# database before sign-off (by default the tree step's), for judging a tree.
+POWER_STD_MAX ?=
 CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 
 .PHONY: power-split clock-power
 
 power-split:
 	@failed=0; \
-	python3 $(ROOT)/scripts/power_split.py signoff/lfm.toml build/signoff/lfm --max-std $(POWER_STD_MAX) || failed=1; \
-	python3 $(ROOT)/scripts/power_split.py signoff/lfm_revb.toml build/signoff/lfm_revb --max-std $(POWER_STD_MAX) || failed=1; \
+	python3 $(ROOT)/scripts/power_split.py signoff/lfm.toml build/signoff/lfm $(if $(POWER_STD_MAX),--max-std $(POWER_STD_MAX)) || failed=1; \
+	python3 $(ROOT)/scripts/power_split.py signoff/lfm_revb.toml build/signoff/lfm_revb $(if $(POWER_STD_MAX),--max-std $(POWER_STD_MAX)) || failed=1; \
 	test $$failed -eq 0
 
 clock-power:

@@ -62,14 +62,11 @@ foreach name $names {
 
 # repeaters
 # Each output net runs from its port buffer at the old pin down the east strip to the new pin.
-# A buf_4 every 300 um keeps the slew within the limit on that length of met3 and met4 (at ss
-# about 0.36 ns into 80 fF, by the Liberty tables). Release 1.0 had
-# a buf_8 there, which took twice the internal power (sign-off's power report: revision B's 254
-# repeaters added 0.39 mW on the workload). The port
+# A buf_8 every 300 um keeps the slew within the limit on that length of met3 and met4. The port
 # keeps its own net, which the last repeater drives, and the port buffer drives a new net. A
 # port on a net of another name is written out with the old net still named as the port, so that
 # the port buffer and the last repeater fight (revision B's trial on run r07).
-set repeater_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set repeater_master [$db findMaster sky130_fd_sc_hd__buf_8]
 set spacing [expr {300 * $micron}]
 set column [expr {[$core xMax] - 12 * $micron}]
 set added 0

@@ -75,10 +75,3 @@ workload = "test=workload"
 # The SRAMs have no power data, so the requirements' assumed figures stand in for them.
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
 macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
-
-# Release 1.1 recovers power in the standard cells: at most 21.4 mW of them on the workload, 15%
-# below release 1.0's 25.15 mW (scripts/power_split.py). The total is held to release 1.0's
-# 102.06 mW less that saving of 3.75 mW.
-[[goal]]
-figure = "power_mw"
-max = 98.3

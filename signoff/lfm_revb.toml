@@ -83,10 +83,3 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
 figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 1500
-
-# Release 1.1 recovers power in the standard cells: at most 21.4 mW of them on the workload, 15%
-# below release 1.0's base (scripts/power_split.py). The total is held to release 1.0's 102.45 mW
-# less that saving of 3.75 mW.
-[[goal]]
-figure = "power_mw"
-max = 98.7

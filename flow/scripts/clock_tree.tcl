@@ -138,81 +138,91 @@ proc new_driver {master prefix point} {
     return $inst
 }
 
-# fitted tree
-# The taps are split in equal numbers across the longer side of their spread, once for each level,
-# into as many parts as the level's fanout. A driver sits at the centre of the places that it
-# drives, so that its arms reach only where its taps are. Every tap is behind the same number of
-# levels, an odd number, so that every leaf is behind an even number of inverters.
-proc tree_fanouts {count} {
-    if {$count <= 4} {
-        return [list $count]
+proc split_box {box} {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 >= $y1 - $y0} {
+        set middle [expr {($x0 + $x1) / 2.0}]
+        return [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
     }
-    set fanout [expr {int(ceil(sqrt($count / 2.0)))}]
-    if {$fanout <= 6} {
-        return [list 2 $fanout $fanout]
-    }
-    set fanout [expr {int(ceil(sqrt($count / 8.0)))}]
-    return [list 2 2 2 $fanout $fanout]
+    set middle [expr {($y0 + $y1) / 2.0}]
+    return [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
 }
 
-proc centre_of {items} {
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]]
+proc box_centre {box} {
+    lassign $box x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-# The items of the bottom level are the taps' inputs. An arm of the arm length or more gets a
-# driver of its own at the centre, and shorter arms share one, so that no driver carries two long
-# arms. The inputs of the subtree's drivers are returned, as items at its centre.
-proc build_tree {items fanouts name} {
-    set rest [lrange $fanouts 1 end]
-    set children {}
-    if {[llength $rest]} {
-        foreach group [split_items $items [lindex $fanouts 0]] {
-            if {[llength $group]} {
-                lappend children [build_tree $group $rest $name]
-            }
-        }
-    } else {
+# An item on the middle line goes to the first half.
+proc split_region {box items} {
+    set halves {}
+    foreach half [split_box $box] {
+        lassign $half x0 y0 x1 y1
+        set mine {}
+        set rest {}
         foreach item $items {
-            lappend children [list $item]
-        }
-    }
-    lassign [centre_of [concat {*}$children]] cx cy
-    set inputs {}
-    set shared ""
-    foreach child $children {
-        lassign [lindex $child 0] iterm x y
-        set long [expr {abs($x - $cx) + abs($y - $cy) >= $::arm_length}]
-        if {$long || $shared eq ""} {
-            set driver [new_driver $::branch_cell ${name}_branch [list $cx $cy]]
-            lappend ::tree_drivers $driver
-            lappend inputs [item_of [$driver findITerm A]]
-            if {!$long} {
-                set shared $driver
+            lassign $item iterm x y
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                lappend mine $item
+            } else {
+                lappend rest $item
             }
-        } else {
-            set driver $shared
         }
-        foreach item $child {
-            [lindex $item 0] connect [[output_pin $driver] getNet]
-        }
+        lappend halves $half $mine
+        set items $rest
     }
-    return $inputs
+    return $halves
 }
 
-# A leaf buffer for each group of registers of the leaf limit or less, at the group's median. The
-# buffers' inputs are returned as items.
-proc leaf_buffers {items name} {
-    set inputs {}
-    if {![llength $items]} {
-        return $inputs
+proc region_taps {box items depth} {
+    if {$depth == 0} {
+        return [llength [partition $items $::tap_limit]]
     }
-    foreach group [partition $items $::leaf_limit] {
-        set buffer [new_driver $::leaf_cell ${name}_leaf [median_point $group]]
-        move_loads $group [[output_pin $buffer] getNet]
-        lappend inputs [item_of [$buffer findITerm A]]
+    set most 0
+    foreach {half mine} [split_region $box $items] {
+        if {[llength $mine]} {
+            set most [expr {max($most, [region_taps $half $mine [expr {$depth - 1}]])}]
+        }
+    }
+    return $most
+}
+
+# A region's drivers sit at its centre. An arm of the arm length or more gets a driver of its own,
+# and shorter arms share one. At the bottom, one driver feeds the region's taps, which share its
+# leaf drivers out in equal numbers. The inputs of the region's drivers are returned.
+proc build_region {box items depth name} {
+    set centre [box_centre $box]
+    if {$depth == 0} {
+        set driver [new_driver $::branch_cell ${name}_branch $centre]
+        lappend ::tree_drivers $driver
+        foreach group [split_items $items [llength [partition $items $::tap_limit]]] {
+            set tap [new_driver $::branch_cell ${name}_tap [median_point $group]]
+            lappend ::tree_drivers $tap
+            move_loads $group [[output_pin $tap] getNet]
+            [$tap findITerm A] connect [[output_pin $driver] getNet]
+        }
+        return [list [$driver findITerm A]]
+    }
+    set halves [split_region $box $items]
+    set arm 0.0
+    foreach coordinate [box_centre [lindex $halves 0]] middle $centre {
+        set arm [expr {$arm + abs($coordinate - $middle)}]
+    }
+    set inputs {}
+    set driver ""
+    foreach {half mine} $halves {
+        if {![llength $mine]} {
+            continue
+        }
+        set below [build_region $half $mine [expr {$depth - 1}] $name]
+        if {$driver eq "" || $arm >= $::arm_length} {
+            set driver [new_driver $::branch_cell ${name}_branch $centre]
+            lappend ::tree_drivers $driver
+            lappend inputs [$driver findITerm A]
+        }
+        foreach iterm $below {
+            $iterm connect [[output_pin $driver] getNet]
+        }
     }
     return $inputs
 }
@@ -280,17 +290,6 @@ proc leaves_below {inst} {
     return $pins
 }
 
-# the clock pins two cells below a gate or stand-in, behind its leaf buffers
-proc sinks_below {inst} {
-    set pins {}
-    foreach iterm [loads_of $inst] {
-        foreach sink [loads_of [$iterm getInst]] {
-            lappend pins [sta_pin $sink]
-        }
-    }
-    return $pins
-}
-
 proc family_of {inst} {
     foreach family $::families {
         if {[lsearch -exact $family [[$inst getMaster] getName]] >= 0} {
@@ -328,7 +327,7 @@ proc slow_down {inst leaves target slew_limit} {
 
 # A driver that is still early at every size gets a delay buffer ahead of it, and is sized again.
 proc pad {inst leaves target slew_limit} {
-    set input [$inst findITerm [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set input [$inst findITerm A]
     set parent [$input getNet]
     set point [lmap value [$inst getLocation] {expr {double($value) / $::micron}}]
     set buffer [new_driver [lindex $::pad_cells 0] "[$inst getName]_delay" $point]
@@ -366,20 +365,17 @@ proc pad {inst leaves target slew_limit} {
 }
 
 # tree per clock
-# Leaf groups load a leaf buffer with 30 fF at most, the leaf buffers load a gate or stand-in with
-# 45 fF at most, taps load an inverter with 120 fF at most, and tree arms of 200 um or more have a
-# driver each.
+# Leaf groups load a gate or leaf buffer with 30 fF at most, taps load an inverter with 120 fF at
+# most, and the h-tree is split until no bottom region needs more than six taps.
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set ::leaf_cell sky130_fd_sc_hd__clkbuf_4
-set stem_cell sky130_fd_sc_hd__clkbuf_4
+set leaf_cell sky130_fd_sc_hd__clkbuf_4
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set ::branch_cell sky130_fd_sc_hd__clkinv_16
-set ::leaf_limit 30
-set gate_limit 45
+set leaf_limit 30
 set ::tap_limit 120
+set region_limit 6
 set ::arm_length 200
 set ::tree_drivers {}
-set ::leaf_drivers {}
 set trunks {}
 foreach clock [all_clocks] {
     set port [$::block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
@@ -389,20 +385,14 @@ foreach clock [all_clocks] {
     set root_net [$port getNet]
     set name [$root_net getName]
 
-    # clock gates above their leaf buffers
-    # Every register group of 30 fF or less has a leaf buffer. A gate drives the leaf buffers of
-    # its own registers, and is copied only where they spread beyond 45 fF of load, each copy
-    # beside its buffers. In release 1.0 each gate was copied down to every group of registers
-    # (645 copies of 697 pixel-clock gates): each copy's clock pin takes its internal power in
-    # every cycle, enabled or not (sign-off's power report: 4.6 mW for the gates), and the 770
-    # leaves loaded 108 taps. A leaf buffer behind a gate switches only while the gate is open.
-    # Ungated registers and the SRAM clock pins have their leaf buffers behind a stand-in buffer
-    # in place of the gate, so that every sink is the same number of cells below the taps.
+    # clock gates at the leaves
+    # Each gate is copied, so that every copy drives one compact group of registers with no
+    # buffer between, because a buffered group adds its tree to the skew between the gate's own
+    # clock pin and its registers.
     set leaves {}
     set registers {}
     set macros {}
     set copies 0
-    set buffers 0
     foreach iterm [$root_net getITerms] {
         set inst [$iterm getInst]
         set master [$inst getMaster]
@@ -427,13 +417,10 @@ foreach clock [all_clocks] {
             }
         }
         $inst swapMaster [[ord::get_db] findMaster $gate_cell]
-        set buffered [leaf_buffers $loads $name]
-        incr buffers [llength $buffered]
         set index 0
-        foreach group [partition $buffered $gate_limit] {
+        foreach group [partition $loads $leaf_limit] {
             if {$index == 0} {
                 set copy $inst
-                set net $gated_net
             } else {
                 set copy [odb::dbInst_create $::block [$inst getMaster] "[$inst getName]_$index"]
                 foreach pin {GATE SCE} {
@@ -441,62 +428,56 @@ foreach clock [all_clocks] {
                 }
                 set net [new_net "[$gated_net getName]_$index"]
                 [$copy findITerm GCLK] connect $net
+                move_loads $group $net
                 incr copies
             }
-            move_loads $group $net
             place_cell $copy [median_point $group]
             lappend leaves [item_of [$copy findITerm CLK]]
-            dict lappend ::leaf_drivers $name $copy
             incr index
         }
     }
 
-    # ungated registers and SRAM clock pins
-    # Each SRAM clock pin takes a leaf buffer beside it, as a group of registers does. Hung on a
-    # tap directly, the macros were clocked a gate's delay before the registers: in run r07 they
-    # were the earliest sinks of the tree, 0.47 ns before the tree's own estimate at the slow
-    # corner.
-    set buffered [leaf_buffers $registers $name]
-    set ungated [llength $buffered]
-    foreach item $macros {
-        set buffer [new_driver $::leaf_cell ${name}_macro_leaf [lrange $item 1 2]]
-        move_loads [list $item] [[output_pin $buffer] getNet]
-        lappend buffered [item_of [$buffer findITerm A]]
+    # ungated registers
+    # Their leaf buffer has the drive of a gate, so that both kinds of leaf take the same delay.
+    set groups [partition $registers $leaf_limit]
+    foreach group $groups {
+        set buffer [new_driver $leaf_cell ${name}_leaf [median_point $group]]
+        move_loads $group [[output_pin $buffer] getNet]
+        lappend leaves [item_of [$buffer findITerm A]]
     }
-    set stems 0
-    foreach group [partition $buffered $gate_limit] {
-        set stem [new_driver $stem_cell ${name}_stem [median_point $group]]
-        move_loads $group [[output_pin $stem] getNet]
-        lappend leaves [item_of [$stem findITerm A]]
-        dict lappend ::leaf_drivers $name $stem
-        incr stems
-    }
-    utl::info FLW 941 "clock tree $name: [expr {$buffers + $ungated}] leaf buffers ($ungated ungated), [llength $macros] macro leaf buffers, [expr {[llength $leaves] - $stems}] clock gates ($copies copies), $stems stand-ins"
 
-    # taps and tree
-    # Release 1.0 spread an inverter h-tree of depth 8 evenly over the whole spread of the leaves,
-    # with a driver at each of its 283 branch points: in sign-off's power report they took 5.5 mW,
-    # and the taps below them 2.2 mW, of the standard cells' 25.2 mW, while most leaves lie in the
-    # middle and east of the corridor. The tree fitted to the taps has a driver for every four taps
-    # or so at its bottom level, and fewer above.
+    # SRAM clock pins
+    # Each takes a leaf buffer beside its pin, as a group of registers does. Hung on a tap
+    # directly, the macros were clocked a gate's delay before the registers: in run r07 they were
+    # the earliest sinks of the tree, 0.47 ns before the tree's own estimate at the slow corner.
+    foreach item $macros {
+        set buffer [new_driver $leaf_cell ${name}_macro_leaf [lrange $item 1 2]]
+        move_loads [list $item] [[output_pin $buffer] getNet]
+        lappend leaves [item_of [$buffer findITerm A]]
+    }
+    utl::info FLW 941 "clock tree $name: [llength $leaves] leaf drivers, $copies gate copies, [llength $groups] leaf buffers, [llength $macros] macro leaf buffers"
+
+    # h-tree
+    # Arms of one level have equal length, so that the drivers of a level see equal loads. The
+    # depth is even, so that every leaf is behind an even number of inverters.
     foreach item $leaves {
         [lindex $item 0] disconnect
     }
-    set taps {}
-    foreach group [partition $leaves $::tap_limit] {
-        set tap [new_driver $::branch_cell ${name}_tap [median_point $group]]
-        lappend ::tree_drivers $tap
-        move_loads $group [[output_pin $tap] getNet]
-        lappend taps [item_of [$tap findITerm A]]
+    set xs [lmap item $leaves {lindex $item 1}]
+    set ys [lmap item $leaves {lindex $item 2}]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    set depth 0
+    while {$depth < 16 && [region_taps $box $leaves $depth] > $region_limit} {
+        incr depth 2
     }
-    set fanouts [tree_fanouts [llength $taps]]
-    set inputs [lmap item [build_tree $taps $fanouts $name] {lindex $item 0}]
-    utl::info FLW 942 [format "clock tree %s: %d taps below %d levels of fanouts %s" $name [llength $taps] \
-        [llength $fanouts] [join $fanouts ,]]
+    set inputs [build_region $box $leaves $depth $name]
+    utl::info FLW 942 [format "clock tree %s: h-tree of depth %d over %.0f x %.0f um" $name $depth \
+        [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 
     # root at the pin
     # The port's driver sees only the short wire to the root buffer, which drives the trunk to
-    # the tree's top driver.
+    # the centre of the h-tree.
     set root [odb::dbInst_create $::block [[ord::get_db] findMaster $root_cell] ${name}_root]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set core [$::block getCoreArea]
@@ -596,37 +577,6 @@ foreach trunk $trunks {
     }
     utl::info FLW 943 [format "clock tree %s: %d drivers resized, %d delay buffers, leaf drivers from %.3f to %.3f ns, %.3f ns apart before" \
         [$trunk getName] $resized $padded [earliest $all_leaves] [latest $all_leaves] $before]
-}
-
-# gates and stand-ins
-# Below the taps, a gate or stand-in whose registers are clocked early is made slower by a size or
-# two, or by a delay buffer ahead of it, which takes out at the sinks the spread of the gates'
-# loads and the gates' own delay against the stand-ins'. Smaller gates take less power too. Their output edge is held to a slew
-# that keeps the leaf buffers' delay close to the rest.
-set leaf_slew 0.35
-lappend ::families {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1} \
-    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
-dict for {clock insts} $::leaf_drivers {
-    set all_sinks {}
-    foreach inst $insts {
-        set sinks_of($inst) [sinks_below $inst]
-        lappend all_sinks {*}$sinks_of($inst)
-    }
-    set target [latest $all_sinks]
-    set before [expr {$target - [earliest $all_sinks]}]
-    set resized 0
-    set padded 0
-    foreach inst $insts {
-        if {$target - [latest $sinks_of($inst)] > $::tolerance &&
-            [slow_down $inst $sinks_of($inst) $target $leaf_slew]} {
-            incr resized
-        }
-        if {$target - [latest $sinks_of($inst)] > $pad_threshold} {
-            incr padded [pad $inst $sinks_of($inst) $target $leaf_slew]
-        }
-    }
-    utl::info FLW 944 [format "clock tree %s: %d gates and stand-ins resized, %d delay buffers, sinks from %.3f to %.3f ns, %.3f ns apart before" \
-        $clock $resized $padded [earliest $all_sinks] [latest $all_sinks] $before]
 }
 
 # The stock tree step first clones every inverter of a clock network next to each of its loads,

@@ -108,9 +108,6 @@ proc lfm_grouped_sizing {rounds count} {
             lassign $row cell paths deficit
             set instance [get_cells $cell]
             set master [get_property $instance ref_name]
-            if {[dict exists $::lfm_registers $cell]} {
-                continue
-            }
             set larger [lfm_larger $master]
             if {$larger eq ""} {
                 continue
@@ -132,22 +129,6 @@ proc lfm_grouped_sizing {rounds count} {
         }
     }
 }
-
-# registers
-# The repairs size no register. On run r09 the path-grouped sizing had sized up two registers of
-# u_cfg_sync (sdfrtp_2 to sdfrtp_4), whose reset net, routed again for them, then stopped the
-# incremental route with DRT-1231 on other registers of that net in every try; release 1.0's
-# closure had sized no register. Every flip-flop and latch cell is left out of the resizer's
-# choice, and the path-grouped sizing skips the registers. (Held as don't-touch instead, the
-# registers stopped repair_design with RSZ-3006, since it then could not buffer their inputs.)
-set ::lfm_registers {}
-foreach cell [all_registers -cells] {
-    dict set ::lfm_registers [get_full_name $cell] 1
-}
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf*
-    */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__sdlclkp*
-    */sky130_fd_sc_hd__dlclkp*}]
-utl::info FLW 976 "closure: [dict size $::lfm_registers] registers, none of them sized"
 
 # repairs
 # Every base cell is locked, so that only new and resized cells move when the changes are
@@ -241,61 +222,6 @@ proc lfm_port_repeaters {} {
 lfm_port_repeaters
 lfm_figures "after the output repeaters"
 
-# antenna pins left by the flow's router
-# The flow's last antenna rounds on run r09 left one gate pin over the met1 side-area ratio,
-# on a net that already had a diode elsewhere, which the router's own repair leaves alone
-# (GRT-0243). Each gate pin that check_antennas still reports gets a diode of its own beside it;
-# as an added cell, its net is routed again below.
-proc lfm_antenna_diodes {} {
-    set block [ord::get_db_block]
-    set report [file join $::env(REPORTS_DIR) closure_antennas_before.log]
-    if {[check_antennas -report_file $report] == 0} {
-        utl::info FLW 970 "closure: 0 antenna diodes"
-        return
-    }
-    set channel [open $report]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set pins {}
-    set net ""
-    set pin ""
-    foreach line $lines {
-        if {[regexp {^Net: (\S+)} $line -> net]} {
-            set pin ""
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name mterm]} {
-            set pin [list $net $inst_name $mterm]
-        } elseif {[string match *VIOLATED* $line]} {
-            if {$pin eq ""} {
-                utl::error FLW 967 "closure: a violation in $report names no pin"
-            }
-            dict set pins $pin 1
-        }
-    }
-    if {![dict size $pins]} {
-        utl::error FLW 971 "closure: check_antennas found violations, and $report names none"
-    }
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-    set index 0
-    foreach key [dict keys $pins] {
-        lassign $key net_name inst_name mterm
-        set net [$block findNet $net_name]
-        set inst [$block findInst $inst_name]
-        if {$net eq "NULL" || $inst eq "NULL"} {
-            utl::error FLW 968 "closure: antenna pin $inst_name/$mterm on $net_name is not in the database"
-        }
-        set diode [odb::dbInst_create $block $master "closure_antenna_$index"]
-        lassign [$inst getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect $net
-        utl::info FLW 969 "closure: diode closure_antenna_$index for $inst_name/$mterm on $net_name"
-        incr index
-    }
-    global_connect
-    utl::info FLW 970 "closure: $index antenna diodes"
-}
-lfm_antenna_diodes
-
 # Electrical repair runs again while it lowers the count of slew and capacitance misses: on run
 # r07 one round left 207 of sign-off's 1,206 slew misses.
 proc lfm_electrical {label} {
@@ -312,55 +238,6 @@ proc lfm_electrical {label} {
     }
 }
 lfm_electrical "first"
-
-# SRAM outputs over their capacitance limit
-# repair_design left one SRAM output pin on run r09 over the macro's 30 fF limit
-# (u_state_banks/u_bank_b2/u_macro/dout0[19]), since it does not buffer a net at a macro's pin.
-# Each macro output pin that the checker still names gets a buf_2 beside it, which takes the net
-# and leaves the pin only the short wire to its input.
-proc lfm_macro_outputs {} {
-    set block [ord::get_db_block]
-    with_output_to_variable report {
-        report_check_types -max_capacitance -violators
-    }
-    set buffers 0
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
-            continue
-        }
-        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm]} {
-            continue
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set iterm [$inst findITerm [string map {\\ {}} $mterm]]
-        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-            utl::error FLW 972 "closure: $pin_name is not an output pin of a macro"
-        }
-        set net [$iterm getNet]
-        set stem "closure_macro_out_$buffers"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $stem]
-        set pin_net [odb::dbNet_create $block ${stem}_in]
-        $iterm disconnect
-        $iterm connect $pin_net
-        [$buffer findITerm A] connect $pin_net
-        [$buffer findITerm X] connect $net
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            lassign [$inst getLocation] x y
-        }
-        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 973 "closure: $stem on $pin_name"
-        incr buffers
-    }
-    global_connect
-    utl::info FLW 974 "closure: $buffers buffers at macro output pins"
-}
-lfm_macro_outputs
-lfm_figures "after the macro output buffers"
 lfm_grouped_sizing 3 10
 lfm_figures "after path-grouped sizing"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
@@ -381,10 +258,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-# A changed cell keeps a site free on either side, so that it covers no neighbour's pin access.
-# It was added on run r09 against a DRT-1231 that it did not remove on its own (see the route
-# below).
-set_placement_padding -instances [lmap name [dict keys $changed] {get_cells [string map {\\ {}} $name]}] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -428,77 +301,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verb
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-# A pin without an access point
-# On run r09 the incremental route stopped three times with DRT-1231 on
-# u_cfg_sync/cfg_ratio_v[6]'s RESET_B, a register that no changed cell stands beside (none within
-# 10 um), also with the changed cells padded and the nets of every cell within 5 um of them
-# routed again; routed again around that one cell, the next try stopped on another register of
-# the same reset net, and the wires that the stopped routes had written left thousands of shorts.
-# When the router names such a pin, the nets of every cell on the pin's net and of every cell
-# within 5 um of one of them lose their wires, as does every net routed again so far, and the
-# route runs again, five times at most.
-proc lfm_detailed_route {route_args} {
-    global dirty
-    set block [ord::get_db_block]
-    set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$route_args} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {$attempt > 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name mterm]} {
-            error $message
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || [$inst findITerm [string map {\\ {}} $mterm]] eq "NULL"} {
-            error "closure: the router named $inst_name/$mterm, which is not in the database"
-        }
-        # every cell on the pin's net, and every cell within 5 um of one of them
-        set boxes {}
-        foreach iterm [[[$inst findITerm [string map {\\ {}} $mterm]] getNet] getITerms] {
-            lappend boxes [[$iterm getInst] getBBox]
-        }
-        set nets {}
-        set cells 0
-        foreach other [$block getInsts] {
-            set other_box [$other getBBox]
-            foreach box $boxes {
-                if {[$other_box xMax] + $reach > [$box xMin] && [$other_box xMin] - $reach < [$box xMax]
-                        && [$other_box yMax] + $reach > [$box yMin] && [$other_box yMin] - $reach < [$box yMax]} {
-                    incr cells
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                            dict set nets [$net getName] $net
-                        }
-                    }
-                    break
-                }
-            }
-        }
-        # The failed route may have written wires of the nets that it was routing: every net
-        # routed again so far loses its wires once more.
-        foreach name [dict keys $dirty] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                dict set nets $name $net
-            }
-        }
-        dict for {name net} $nets {
-            odb::dbWire_destroy [$net getWire]
-            dict set dirty $name 1
-        }
-        utl::info FLW 975 "closure: $inst_name/$mterm had no access point; the wires of [dict size $nets] nets of $cells cells on or within 5 um of its net are routed again"
-    }
-}
-lfm_detailed_route $route_args
+detailed_route {*}$route_args
 
 # Rerouted long nets can break the antenna rule again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    lfm_detailed_route $route_args
+    detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/closure_antennas.log
 
