@@ -208,3 +208,28 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
        the pixel side copies nothing until it has seen the request low.
      - Bench ``pix_reset`` (one-clock reset in mid-frame with a pending commit,
        pairs after it checked against the defaults).
+   * - R21
+     - high
+     - A commit pending at a frame start that overruns the jobs of a complete
+       frame (vertical blanking below 9 clocks). The copy at that frame start
+       changed the blend and noise values under the complete frame's last pairs,
+       which were still in the stages after decode: lane 0 at ``x = 60`` of the
+       last line left with linear 3187 and select 1 in place of 875 and 0, a
+       mix of the old ``RATIO_S`` and the new ``FLAG_BOOST``.
+     - Each group of active registers loads as the new frame's first pair
+       reaches the stage that reads it (decode, segment search, blend weight),
+       and the copy is answered after the last group.
+     - Bench ``overrun_commit``. Fails on the RTL before the fix (commit
+       ``425f888``).
+   * - R22
+     - high
+     - A commit copied after a complete frame, while pairs past that frame's
+       width still arrive in its last line. Inside was judged by the active
+       size, so those pairs became inside under the new width: blended,
+       counted, and the last row's job ran again and marked the bank valid with
+       an extent that the frame never wrote, whose stale tiles the next frame
+       read as history.
+     - The frame size and the normalization values are the frame's own: a copy
+       between frames holds them until the next frame start.
+     - Bench ``late_size``. Fails on the RTL before the fix (commit
+       ``425f888``).

@@ -148,9 +148,14 @@ the previous commit completes
 ``COMMIT`` written before video starts      copied within a few pixel clocks (the pixel
                                             side is idle), pending clears
 commit during a frame                       copied after the frame is complete and its
-                                            update jobs are done. The next frame uses it
+                                            update jobs are done. The next frame uses it;
+                                            pairs of the complete frame that arrive after
+                                            the copy keep its size and values
 commit during a frame that is cut short     copied at the frame start that cuts it, which
                                             uses it
+commit pending at a frame start during an   copied at that frame start, which uses it. The
+overrun                                     complete frame's pairs still in the pipeline
+                                            keep its values
 frame start during an overrun               accepted. Remaining jobs cancelled, the old
                                             frame's bank stays invalid, ``OVERRUN`` set
 frame start before the frame is complete    accepted as a new frame, ``EARLY_FRAME`` set
@@ -173,7 +178,8 @@ statistics and update use one SRAM          the statistics access wins, the upda
 
 Three cases have a free order. Pairs of a cut frame that are still in the
 pipeline when the next frame starts can be processed with the values of a copy
-made at that frame start. After ``hresetn`` during a pending commit, the
+made at that frame start (the block keeps the cut frame's values for them, as
+for a complete frame). After ``hresetn`` during a pending commit, the
 copy completes if the pixel side saw the request before it dropped and was idle,
 and otherwise never happens. After ``pix_rst_n`` that follows a copy before the
 fabric side has seen the *done* acknowledge, the commit ends either as done or

@@ -53,7 +53,9 @@ Position follows these rules, applied to each accepted pair in order:
 The frame size is ``W`` x ``H`` pixels from the active registers (see
 Configuration). ``W`` is a multiple of 32 from 64 to 1920 and ``H`` is 32 to
 1088 lines. A pair is *inside* when a frame has started since the last pixel
-reset, ``x < W`` and ``y < H``. A line is complete when its pair at
+reset, ``x < W`` and ``y < H``, where ``W`` and ``H`` are the size of the pair's
+own frame: the size in effect at that frame's start, also for pairs that arrive
+after the frame is complete. A line is complete when its pair at
 ``x = W - 2`` is accepted, and the frame is complete when line ``H - 1`` is
 complete.
 
@@ -309,15 +311,29 @@ acknowledge rises, and the acknowledge until the request falls, each crossing
 through a two-flop synchronizer. The pixel side has two acknowledges, *done*
 and *cancelled*. Both levels and the request are low after either reset.
 
-The pixel domain copies all staging registers into the active registers in one
-clock while it is *idle*: no frame is in progress (none started, or the last one
-complete) and the update engine has no job, or the capture stage holds a frame
-start. A frame start ends the frame before it and drops that frame's jobs, and
-the decode of its first pair does not read the active registers. So a commit
-takes effect at the next frame start, also when frames end short of the active
-height, and before the first frame after a reset the copy follows the commit
-within a few clocks. Every copy
-also clears the pixel-domain status bits.
+The pixel domain copies the staging registers into the active registers while
+it is *idle*: no frame is in progress (none started, or the last one complete)
+and the update engine has no job, or the capture stage holds a frame start. A
+frame start ends the frame before it and drops that frame's jobs, and the
+decode of its first pair does not depend on the frame size. A copy reaches only
+the pairs of the frame that starts with it and of the frames after it. Each
+group of active registers loads in the clock in which that frame's first pair
+reaches the stage that reads the group: the frame size, ``RATIO`` and
+``SAT_LEVEL`` at edge 2, the noise table at edge 3 and ``ENABLE`` and
+``FLAG_BOOST`` at edge 6 (Pipeline). So the pairs ahead of a frame start, of a
+complete frame that the frame start overruns or of a cut frame, keep their
+frame's values. A copy made between frames holds the frame size, ``RATIO`` and
+``SAT_LEVEL`` until the next frame start, so the pairs of the complete frame
+that arrive after the copy (outside pairs past ``W`` or ``H``) keep its size
+and normalization; the noise table and the blend values change only the flag
+and weight, which outside pairs do not use, and the update values (motion,
+``LED_MIN_FLAGS``, ``ALPHA_*``, ``PERSIST_FRAMES``) are read by the update
+jobs, which have ended before such a copy. So a commit takes effect at the
+next frame start, also when that frame start overruns the jobs of a complete
+frame or cuts a frame short, and before the first frame after a reset the copy
+follows the commit within a few clocks. The *done* acknowledge rises after the
+last group has loaded, four clocks after the copy, so the staging registers
+hold still until then. Every copy also clears the pixel-domain status bits.
 
 A commit written while one is pending joins it. A write to a staging register
 while a commit is pending is refused with an AHB ERROR response and sets
@@ -394,8 +410,10 @@ from edge ``n + 8`` and is sampled by the HDR merge at edge ``n + 9``, so the
 latency is exactly 9 clocks. Frame decode acts on the captured frame start at
 edge 2, before the pair is normalized at edge 3 or interpolated from edge 3, so
 the first pair of every frame already uses the new configuration and the new
-old bank. A copy made while that frame start is in the capture stage lands at
-edge 2, which its decode does not need. The tile statistics leave the pipeline after edge 6.
+old bank. A copy made while that frame start is in the capture stage loads each
+group of active registers as the first pair reaches the stage that reads it
+(edges 2, 3 and 6, Configuration), so the pairs ahead of it keep the values of
+their own frame. The tile statistics leave the pipeline after edge 6.
 
 Memories
 --------
@@ -507,7 +525,12 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``425f888``. From then on an RTL change needs a
-reason from a report, a review or a failing test. Run r05 placed that RTL, and
+reason from a report, a review or a failing test. One change since: commit
+``a11b183`` loads each group of active registers as a frame's first pair
+reaches the stage that reads it, and holds the frame size and normalization
+values of a copy between frames until the next frame start (Configuration),
+for the bench cases ``overrun_commit`` and ``late_size``, which failed on the
+frozen RTL. Run r05 placed that RTL, and
 its placed area gives the outline at 46% and 2:1, with the die margin of four
 rows north and south as before.
 
@@ -541,35 +564,19 @@ buffer levels stays 2 ns behind the free registers. The flow therefore builds
 the pixel-clock tree itself, before the stock step (flow/scripts/clock_tree.tcl):
 
 * a ``clkbuf_16`` root at the ``pix_clk`` pin, so that the chip's driver sees a
-  short wire, and a trunk from it to the tree's top driver;
-* below the taps, a leaf buffer (``clkbuf_4``) for every compact group of
-  registers of 30 fF or less and one beside each SRAM clock pin. Each clock
-  gate drives the leaf buffers of its own registers, and is copied only where
-  they spread beyond 45 fF, each copy beside its buffers; a copy shares its
-  enable and test enable with the original, so the gating is unchanged. The
-  leaf buffers of the registers without a gate and of the SRAMs hang on
-  stand-in buffers in place of a gate. Every register and SRAM is thus two
-  cells below a tap (a gate or stand-in, then a leaf buffer); hung on the taps
-  directly, the SRAMs were the earliest sinks of the tree (run r07);
-* taps of 120 fF or less over the gates and stand-ins, and a tree of inverters
-  fitted to the taps: split in equal numbers across the longer side of their
-  spread, with fanouts 2, 6 and 6 for the pixel clock, each driver at the centre
-  of what it drives and every arm of 200 um or more with a driver of its own;
-* balance in two steps: the tree's inverters are sized, or given a delay
-  buffer, from the top down until the gates' and stand-ins' clock inputs are
-  within the tolerance of the latest; then each gate or stand-in whose
-  registers are clocked early is made smaller or given a delay buffer, which
-  takes out the spread of their loads at the registers.
-
-Release 1.0 had an H-tree of inverters of depth 8 over the whole spread of the
-leaves and a copy of a gate at every group of registers (645 copies of 697
-pixel-clock gates). Sign-off's power report put 20 of the standard cells' 25 mW
-in the clock network: each copy's clock pin takes power in every cycle, open or
-not, and the H-tree spread its 283 drivers evenly while most registers lie in
-the middle and east of the corridor. Release 1.1's tree (run r09) replaces it.
+  short wire, and a trunk from it to the centre of the register area;
+* an H-tree of inverters with equal arms on each level, long arms with their
+  own drivers, balanced by sizing its inverters from the top down;
+* at the taps, leaf buffers for the registers without a gate and for each
+  SRAM clock pin, and copies of every clock gate, each copy driving one compact
+  group of about 30 fF (four or five registers). A gate copy shares its enable
+  and test enable with the original, so the gating is unchanged and the gates
+  stand at the leaves. Every register and SRAM is thus one leaf cell below a
+  tap; hung on the taps directly, the SRAMs were the earliest sinks of the tree
+  (run r07).
 
 ``hclk`` gets a root at its pin and the same structure over the fabric
-registers (fanouts 2, 3 and 3). The stock step is handed only the clock ports and builds nothing.
+registers. The stock step is handed only the clock ports and builds nothing.
 The clock nets route on met3 and met4 (``set_routing_layers -clock`` in the
 global-route hook) with the default rule. A rule of twice the
 width and spacing on the nets above the leaf drivers stopped the global router's
@@ -578,8 +585,8 @@ incremental step after the repair (GRT-0183, run r07), so it is not used.
 The pixel clock's insertion and skew are measured over the clock pins of the
 registers and the SRAMs (``make clock-tree``). A clock gate's own clock input
 is reported on a separate line and is not counted in the skew, because it sits
-a gate and a leaf buffer ahead of its registers by design and is timed by its
-own clock-gating check.
+one gate delay ahead of its registers by design and is timed by its own
+clock-gating check.
 
 Closure
 -------
