@@ -234,10 +234,17 @@ picture:
 # runs/signoff.csv and does not write them.
 .PHONY: signoff picture
 
+# The two revisions' sign-off runs go side by side, each with SIGNOFF_JOBS threads and a log of
+# its own, printed when both have ended.
+SIGNOFF_JOBS ?= 7
+
 signoff: closure revb
 	@failed=0; \
-	signoff run signoff/lfm.toml --release -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/lfm_revb.toml --release -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/lfm.toml --release -j $(SIGNOFF_JOBS) > build/signoff_lfm.log 2>&1 & base=$$!; \
+	signoff run signoff/lfm_revb.toml --release -j $(SIGNOFF_JOBS) > build/signoff_lfm_revb.log 2>&1 & revb=$$!; \
+	wait $$base || failed=1; \
+	wait $$revb || failed=1; \
+	cat build/signoff_lfm.log build/signoff_lfm_revb.log; \
 	$(MAKE) --no-print-directory power-split || failed=1; \
 	$(MAKE) --no-print-directory scan-sim || failed=1; \
 	$(MAKE) --no-print-directory clock-tree || failed=1; \
