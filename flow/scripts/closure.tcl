@@ -106,6 +106,9 @@ proc lfm_grouped_sizing {rounds count} {
         set changes 0
         foreach row [lfm_shared_cells $count] {
             lassign $row cell paths deficit
+            if {[dict exists $::lfm_registers $cell]} {
+                continue
+            }
             set instance [get_cells $cell]
             set master [get_property $instance ref_name]
             set larger [lfm_larger $master]
@@ -129,6 +132,23 @@ proc lfm_grouped_sizing {rounds count} {
         }
     }
 }
+
+# registers
+# The repairs size no register. A register's reset and scan nets reach hundreds of registers, and
+# a net whose wires are destroyed is routed again whole: on run r10 the path-grouped sizing sized
+# up two registers of u_cfg_sync (sdfrtp_1 to sdfrtp_2), and the incremental route of their reset
+# net stopped with DRT-1231 on another register of that net (next_ratio_v[7], RESET_B), as it
+# had on run r09. Every flip-flop, latch and clock-gate cell is left out of the resizer's choice,
+# and the path-grouped sizing skips the registers. (Held as don't-touch instead, the registers
+# stopped repair_design with RSZ-3006 on run r09, since it then could not buffer their inputs.)
+set ::lfm_registers {}
+foreach cell [all_registers -cells] {
+    dict set ::lfm_registers [get_full_name $cell] 1
+}
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__df* */sky130_fd_sc_hd__sdf* */sky130_fd_sc_hd__edf*
+    */sky130_fd_sc_hd__sedf* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr* */sky130_fd_sc_hd__sdlclkp*
+    */sky130_fd_sc_hd__dlclkp*}]
+utl::info FLW 976 "closure: [dict size $::lfm_registers] registers, none of them sized"
 
 # repairs
 # Every base cell is locked, so that only new and resized cells move when the changes are
@@ -288,7 +308,19 @@ dict for {name kind} $changed {
     }
 }
 foreach name [dict keys $dirty] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    set pins [llength [$net getITerms]]
+    if {$pins > 50} {
+        set cells {}
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getName]
+            if {[dict exists $changed $cell]} {
+                lappend cells "$cell ([dict get $changed $cell])"
+            }
+        }
+        utl::info FLW 977 "closure: net $name of $pins pins routed again for [join $cells {, }]"
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
@@ -301,7 +333,32 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/closure_route_drc.rpt -verb
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
+# A pin without an access point
+# The incremental route can stop with DRT-1231, a pin of a net routed again that has no access
+# point among the wires that stay (run r09 in seven tries, run r10 once). Then every signal net
+# loses its wires, keeps its global-route guide, and the detailed route runs over the whole
+# block, which computes every pin's access before it routes.
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {DRT-1231} $text]} {
+        error $message
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    utl::info FLW 978 "closure: the incremental route stopped on a pin without access point; $count nets lose their wires and the whole block is routed again on its guides"
+    detailed_route {*}$route_args
+}
 
 # Rerouted long nets can break the antenna rule again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
