@@ -1,7 +1,7 @@
 # Run through the flow's 'run' target with CLOSURE_START (the routed final database),
 # CLOSURE_SPEF_SLOW and CLOSURE_SPEF_FAST (sign-off's extraction of that database at the slow
-# and fast corners) and CLOSURE_RESULT set. Writes the repaired database for the flow's final
-# report and GDS.
+# and fast corners) and CLOSURE_RESULT set, and CLOSURE_ROUND 2 for the second round on the
+# first round's routed result. Writes the repaired database for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOSURE_START)
@@ -239,8 +239,13 @@ proc lfm_port_repeaters {} {
     global_connect
     utl::info FLW 966 "closure: $added repeaters on $nets output nets"
 }
-lfm_port_repeaters
-lfm_figures "after the output repeaters"
+# The second round starts from the first one's result, whose output nets already have them.
+set round [expr {[info exists ::env(CLOSURE_ROUND)] ? $::env(CLOSURE_ROUND) : 1}]
+utl::info FLW 979 "closure: round $round"
+if {$round == 1} {
+    lfm_port_repeaters
+    lfm_figures "after the output repeaters"
+}
 
 # Electrical repair runs again while it lowers the count of slew and capacitance misses: on run
 # r07 one round left 207 of sign-off's 1,206 slew misses.
@@ -258,6 +263,56 @@ proc lfm_electrical {label} {
     }
 }
 lfm_electrical "first"
+
+# SRAM outputs over their capacitance limit
+# repair_design leaves an SRAM output pin over the macro's limit, since it does not buffer a net
+# at a macro's pin (run r09: u_state_banks/u_bank_b2/u_macro/dout0[19]; run r10 after the first
+# round's route: u_tile_stats/u_psum1/u_macro/dout0[6], 29.5 fF for 27.56).
+# Each macro output pin that the checker still names gets a buf_2 beside it, which takes the net
+# and leaves the pin only the short wire to its input.
+proc lfm_macro_outputs {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report {
+        report_check_types -max_capacitance -violators
+    }
+    set buffers 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm [string map {\\ {}} $mterm]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+            utl::error FLW 972 "closure: $pin_name is not an output pin of a macro"
+        }
+        set net [$iterm getNet]
+        set stem "closure_macro_out_$buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $stem]
+        set pin_net [odb::dbNet_create $block ${stem}_in]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$buffer findITerm A] connect $pin_net
+        [$buffer findITerm X] connect $net
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$inst getLocation] x y
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 973 "closure: $stem on $pin_name"
+        incr buffers
+    }
+    global_connect
+    utl::info FLW 974 "closure: $buffers buffers at macro output pins"
+}
+lfm_macro_outputs
+lfm_figures "after the macro output buffers"
 lfm_grouped_sizing 3 10
 lfm_figures "after path-grouped sizing"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 500
