@@ -62,18 +62,24 @@ ci-place-steps: views
 
 # closure
 # The routed base is repaired with sign-off's own extraction of it (flow/scripts/closure.tcl) in a
-# work folder of its own, and then goes through the flow's final report and GDS again. A second
-# round repairs that result with sign-off's extraction of it: the first round times the nets that
-# it changes on the global route's estimate, and on run r10 a repair buffer that it added read
-# 1.5 ns at ss once routed. The second round's database is the base that sign-off judges, and
-# revision B starts from it.
+# work folder of its own, and then goes through the flow's final report and GDS again. Two more
+# rounds each repair the round before with sign-off's extraction of its routed result: a round
+# times the nets that it changes on the global route's estimate, and its antenna repair adds diodes
+# after its timing (run r10: a repair buffer of the first round read 1.5 ns at ss once routed, and
+# a diode of the second round took an enable net to 1.139 ns of slew). The third round's database
+# is the base that sign-off judges, and revision B starts from it.
 CLOSURE1_WORK ?= $(ROOT)/build/lfm_closed1
 CLOSURE1_RESULTS = $(CLOSURE1_WORK)/results/sky130hd/lfm/base
+CLOSURE2_WORK ?= $(ROOT)/build/lfm_closed2
+CLOSURE2_RESULTS = $(CLOSURE2_WORK)/results/sky130hd/lfm/base
 CLOSURE_WORK ?= $(ROOT)/build/lfm_closed
 CLOSURE_RESULTS = $(CLOSURE_WORK)/results/sky130hd/lfm/base
 CLOSURE_SPEF ?= $(ROOT)/build/signoff_routed
 CLOSURE2_SPEF ?= $(ROOT)/build/signoff_closed1
+CLOSURE3_SPEF ?= $(ROOT)/build/signoff_closed2
 CLOSURE1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CLOSURE1_WORK) \
+	NUM_CORES=$(NUM_CORES) LFM_ROOT=$(ROOT)
+CLOSURE2_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CLOSURE2_WORK) \
 	NUM_CORES=$(NUM_CORES) LFM_ROOT=$(ROOT)
 CLOSURE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(CLOSURE_WORK) \
 	NUM_CORES=$(NUM_CORES) LFM_ROOT=$(ROOT)
@@ -90,9 +96,11 @@ CLOSURE_SPEF_SLOW = $(CLOSURE_SPEF)/parasitics/ss_100C_1v60.spef
 CLOSURE_SPEF_FAST = $(CLOSURE_SPEF)/parasitics/ff_n40C_1v95.spef
 CLOSURE2_SPEF_SLOW = $(CLOSURE2_SPEF)/parasitics/ss_100C_1v60.spef
 CLOSURE2_SPEF_FAST = $(CLOSURE2_SPEF)/parasitics/ff_n40C_1v95.spef
+CLOSURE3_SPEF_SLOW = $(CLOSURE3_SPEF)/parasitics/ss_100C_1v60.spef
+CLOSURE3_SPEF_FAST = $(CLOSURE3_SPEF)/parasitics/ff_n40C_1v95.spef
 
 .DELETE_ON_ERROR:
-.PHONY: closure closure-eco closure-spef closure1 closure2-spef
+.PHONY: closure closure-eco closure-spef closure1 closure2-spef closure2 closure3-spef
 
 closure-spef: gds
 	$(MAKE) --no-print-directory $(CLOSURE_SPEF_SLOW)
@@ -125,14 +133,37 @@ $(CLOSURE2_SPEF_SLOW): $(CLOSURE1_RESULTS)/6_final.gds $(SIGNOFF_INPUTS)
 	signoff run signoff/lfm.toml --only parasitics -D work=$(notdir $(CLOSURE1_WORK)) --out $(CLOSURE2_SPEF)
 	test -f $(CLOSURE2_SPEF_SLOW) && test -f $(CLOSURE2_SPEF_FAST)
 
-closure-eco: closure2-spef
+closure2: closure2-spef
+	$(MAKE) --no-print-directory $(CLOSURE2_RESULTS)/6_final.gds
+
+$(CLOSURE2_RESULTS)/6_1_fill.odb: $(CLOSURE2_SPEF_SLOW) $(CLOSURE1_RESULTS)/6_final.gds $(FLOW_INPUTS)
+	$(MAKE) --no-print-directory FLOW_WORK=$(CLOSURE2_WORK) views
+	mkdir -p $(CLOSURE2_RESULTS)
+	CLOSURE_START=$(CLOSURE1_RESULTS)/6_final.odb CLOSURE_RESULT=$(CLOSURE2_RESULTS)/6_1_fill.odb \
+		CLOSURE_SPEF_SLOW=$(CLOSURE2_SPEF_SLOW) CLOSURE_SPEF_FAST=$(CLOSURE2_SPEF_FAST) CLOSURE_ROUND=2 \
+		$(CLOSURE2_ORFS) RUN_SCRIPT=$(ROOT)/flow/scripts/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	cp $(CLOSURE2_RESULTS)/6_1_fill.sdc $(CLOSURE2_RESULTS)/5_route.sdc
+
+$(CLOSURE2_RESULTS)/6_final.gds: $(CLOSURE2_RESULTS)/6_1_fill.odb
+	$(CLOSURE2_ORFS) do-6_final.sdc do-6_report
+	$(CLOSURE2_ORFS) do-gds
+
+# third round
+closure3-spef: closure2
+	$(MAKE) --no-print-directory $(CLOSURE3_SPEF_SLOW)
+
+$(CLOSURE3_SPEF_SLOW): $(CLOSURE2_RESULTS)/6_final.gds $(SIGNOFF_INPUTS)
+	signoff run signoff/lfm.toml --only parasitics -D work=$(notdir $(CLOSURE2_WORK)) --out $(CLOSURE3_SPEF)
+	test -f $(CLOSURE3_SPEF_SLOW) && test -f $(CLOSURE3_SPEF_FAST)
+
+closure-eco: closure3-spef
 	$(MAKE) --no-print-directory $(CLOSURE_RESULTS)/6_1_fill.odb
 
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE2_SPEF_SLOW) $(CLOSURE1_RESULTS)/6_final.gds $(FLOW_INPUTS)
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(CLOSURE3_SPEF_SLOW) $(CLOSURE2_RESULTS)/6_final.gds $(FLOW_INPUTS)
 	$(MAKE) --no-print-directory FLOW_WORK=$(CLOSURE_WORK) views
 	mkdir -p $(CLOSURE_RESULTS)
-	CLOSURE_START=$(CLOSURE1_RESULTS)/6_final.odb CLOSURE_RESULT=$(CLOSURE_RESULTS)/6_1_fill.odb \
-		CLOSURE_SPEF_SLOW=$(CLOSURE2_SPEF_SLOW) CLOSURE_SPEF_FAST=$(CLOSURE2_SPEF_FAST) CLOSURE_ROUND=2 \
+	CLOSURE_START=$(CLOSURE2_RESULTS)/6_final.odb CLOSURE_RESULT=$(CLOSURE_RESULTS)/6_1_fill.odb \
+		CLOSURE_SPEF_SLOW=$(CLOSURE3_SPEF_SLOW) CLOSURE_SPEF_FAST=$(CLOSURE3_SPEF_FAST) CLOSURE_ROUND=3 \
 		$(CLOSURE_ORFS) RUN_SCRIPT=$(ROOT)/flow/scripts/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	cp $(CLOSURE_RESULTS)/6_1_fill.sdc $(CLOSURE_RESULTS)/5_route.sdc
 

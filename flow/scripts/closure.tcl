@@ -1,7 +1,7 @@
 # Run through the flow's 'run' target with CLOSURE_START (the routed final database),
 # CLOSURE_SPEF_SLOW and CLOSURE_SPEF_FAST (sign-off's extraction of that database at the slow
-# and fast corners) and CLOSURE_RESULT set, and CLOSURE_ROUND 2 for the second round on the
-# first round's routed result. Writes the repaired database for the flow's final report and GDS.
+# and fast corners) and CLOSURE_RESULT set, and CLOSURE_ROUND 2 or 3 for a later round on the
+# round before's routed result. Writes the repaired database for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CLOSURE_START)
@@ -242,6 +242,10 @@ proc lfm_port_repeaters {} {
 # The second round starts from the first one's result, whose output nets already have them.
 set round [expr {[info exists ::env(CLOSURE_ROUND)] ? $::env(CLOSURE_ROUND) : 1}]
 utl::info FLW 979 "closure: round $round"
+# From the third round on, the electrical repair leaves 20% of the slew limit free in place of
+# 10%, for the antenna diodes that the round's own route can add after it: on run r10 the second
+# round's antenna repair took an hclk enable net (u_regs/g_noise[3].u_ng_gate) to 1.139 ns at ss.
+set ::lfm_slew_margin [expr {$round >= 3 ? 20 : 10}]
 if {$round == 1} {
     lfm_port_repeaters
     lfm_figures "after the output repeaters"
@@ -255,7 +259,7 @@ proc lfm_electrical {label} {
         if {$misses == 0} {
             break
         }
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_design -slew_margin $::lfm_slew_margin -cap_margin 10
         lfm_figures "after repair_design, $label round $round"
         if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] >= $misses} {
             break
