@@ -66,8 +66,9 @@ ci-place-steps: views
 # rounds each repair the round before with sign-off's extraction of its routed result: a round
 # times the nets that it changes on the global route's estimate, and its antenna repair adds diodes
 # after its timing (run r10: a repair buffer of the first round read 1.5 ns at ss once routed, and
-# a diode of the second round took an enable net to 1.139 ns of slew). The third round's database
-# is the base that sign-off judges, and revision B starts from it.
+# a diode of the second round took an enable net to 1.139 ns of slew). From the third round on the
+# repairs use no buffer smaller than a 4. The third round's database is the base that sign-off
+# judges, and revision B starts from it.
 CLOSURE1_WORK ?= $(ROOT)/build/lfm_closed1
 CLOSURE1_RESULTS = $(CLOSURE1_WORK)/results/sky130hd/lfm/base
 CLOSURE2_WORK ?= $(ROOT)/build/lfm_closed2

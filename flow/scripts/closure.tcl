@@ -242,10 +242,16 @@ proc lfm_port_repeaters {} {
 # The second round starts from the first one's result, whose output nets already have them.
 set round [expr {[info exists ::env(CLOSURE_ROUND)] ? $::env(CLOSURE_ROUND) : 1}]
 utl::info FLW 979 "closure: round $round"
-# From the third round on, the electrical repair leaves 20% of the slew limit free in place of
-# 10%, for the antenna diodes that the round's own route can add after it: on run r10 the second
-# round's antenna repair took an hclk enable net (u_regs/g_noise[3].u_ng_gate) to 1.139 ns at ss.
-set ::lfm_slew_margin [expr {$round >= 3 ? 20 : 10}]
+# The repairs time a net that they create with wire-load estimates (EST-0027), so a small buffer
+# that they add can meet its routed net much heavier: on run r10 a clkbuf_1 of the first round
+# drove 102 fF in 1.5 ns once routed, and a third round that left 20% of the slew limit free
+# added 44 cells, whose routed nets then broke the slew limit on 32 pins. From the third round
+# on, no buffer smaller than a 4 is used, so that a buffer that a round adds or resizes drives
+# what its net turns out to be.
+if {$round >= 3} {
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1
+        */sky130_fd_sc_hd__clkbuf_2}]
+}
 if {$round == 1} {
     lfm_port_repeaters
     lfm_figures "after the output repeaters"
@@ -259,7 +265,7 @@ proc lfm_electrical {label} {
         if {$misses == 0} {
             break
         }
-        repair_design -slew_margin $::lfm_slew_margin -cap_margin 10
+        repair_design -slew_margin 10 -cap_margin 10
         lfm_figures "after repair_design, $label round $round"
         if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] >= $misses} {
             break
