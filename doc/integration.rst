@@ -16,7 +16,7 @@ and scan chains. Revision B is an ECO on the base layout. It gives the pixel
 ports larger budgets outside the block and moves the 127 pixel output pins from
 the middle of the east edge to its southern third. Its output registers stay
 where the base placed them, and each output net runs down the east strip through
-two ``sky130_fd_sc_hd__buf_4`` repeaters to its new pin (``buf_8`` in release 1.0).
+two ``sky130_fd_sc_hd__buf_8`` repeaters to its new pin.
 
 Outline and pins
 ----------------
@@ -123,11 +123,12 @@ pin drives a single ``sky130_fd_sc_hd__clkbuf_16`` placed at the pin, which
 drives the block's tree, so the chip's clock driver sees a short wire and one
 buffer input. Revision B keeps the base clock tree unchanged.
 
-On the closed base layout (run r08 with the closure ECO, ``make clock-tree``
-with the flow's extraction), the mean ``pix_clk`` arrival at the block's
-registers and SRAMs is 3.03 ns at the slow corner, 1.77 ns at the typical
-corner and 1.25 ns at the fast corner (2.73 to 3.30 ns at the slow corner), and
-the mean ``hclk`` arrival at its registers 2.04, 1.17 and 0.82 ns.
+On the closed base layout (run r10 after the third closure round,
+``make clock-tree`` with the flow's extraction), the mean ``pix_clk`` arrival
+at the block's registers and SRAMs is 3.04 ns at the slow corner, 1.77 ns at
+the typical corner and 1.25 ns at the fast corner (2.75 to 3.29 ns at the slow
+corner), and the mean ``hclk`` arrival at its registers 1.99, 1.14 and
+0.79 ns.
 
 Resets
 ------
@@ -304,8 +305,9 @@ checks the three views of each revision against each other
 (``scripts/check_views.py``): every delay arc, the clock-tree arcs among them,
 must be slower at the slow corner than at the typical one and slower there
 than at the fast one. Both revisions' views pass, 362 arcs each, with the fast
-arc 0.31 to 0.39 times the slow one at the smallest load (release checkout,
-``make handoff`` after the release run rel1).
+arc 0.31 to 0.39 times the slow one at the smallest load (release 1.0's
+release checkout, ``make handoff`` after the release run rel1; release 1.2's
+views: not rebuilt yet).
 
 The views leave out the following:
 

@@ -603,12 +603,21 @@ reads that SPEF at ss and ff (``read_spef -corner``) and then, in order:
   keeping a change only if the total negative slack falls, then runs the
   resizer's setup repair with a 50 ps margin and hold repair with a 50 ps
   margin;
+* sizes no register, latch or clock gate, so that no reset, scan or clock net
+  of hundreds of pins has to be routed again;
 * legalizes with every unchanged cell locked, so that only new and resized
   cells move, and routes again every net of a changed cell, with antenna
-  rounds after it.
+  rounds after it. Where that incremental route stops on a pin without an
+  access point (DRT-1231, runs r09 and r10), every signal net loses its wires
+  and the detailed route runs over the whole block on the kept global-route
+  guides.
 
-The closed database is the base that sign-off judges and that revision B
-starts from.
+The first round times the nets that it changes on the global route's
+estimate, so a second round (``CLOSURE_ROUND`` 2) repairs the first round's
+routed result with sign-off's extraction of it; it adds no port repeaters
+again, and buffers any SRAM output pin over its capacitance limit, which
+``repair_design`` does not. The second round's database is the base that
+sign-off judges and that revision B starts from.
 
 Size
 ----

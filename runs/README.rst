@@ -32,4 +32,6 @@ r08b   revision B ECO, SIGNOFF PASS      +0.059   0         met     0         0 
 rel1   make signoff, clean checkout      +0.059   0         met     0         0            0.531 mm2     release_1_0.rst
 rel2   make handoff, clean checkout      +0.059   0         met     0         0            0.531 mm2     rel2_rebuild.rst
 r09    routed; closure ECO not routed    -0.195   -0.35     met     0         0            --            r09_power_recovery.rst
+r10    closed in 3 rounds, SIGNOFF PASS  +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
+rel3   make signoff, both revisions      +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

@@ -11,88 +11,93 @@ registers are in [doc/interface.rst](doc/interface.rst), the integration notes
 in [doc/integration.rst](doc/integration.rst) and the review of the plan in
 [doc/design_review.rst](doc/design_review.rst).
 
-![layout of the closed base (run r08 with the closure ECO): the two macro rows against the north and south edges, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
+![layout of the closed base (run r10 after its third closure round, `make picture`): the two macro rows against the north and south edges, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
 
-**Status: release 1.0 is signed off; release 1.1, a power recovery of both
-revisions, is being closed.** Release 1.0 is commit `cf01d27` (run rel1), and
-the Release section says how to rebuild it. Release 1.1 keeps release 1.0's
-RTL (frozen at commit `425f888`), ports, outline and timing targets and changes
-the clock tree (specification, Clock tree): a tree fitted to where the
-registers are, and each clock gate above the leaf buffers of its own registers,
-in place of release 1.0's H-tree over the whole corridor and a gate copy at
-every group of registers. Its run r09
-([runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)) routed the base
-with no router violation; on that routed base before the closure ECO,
-sign-off's power check read `power_mw` 97.914 mW and `make power-split` put the
-standard cells at 21.005 mW (release 1.0: 102.06 and 25.15 mW; target 21.4 mW),
-and `make clock-tree` read a pixel-clock skew of 0.453 ns at ss, 0.251 at tt and
-0.172 at ff, insertion at most 3.273 ns (release 1.0's routed base: 0.564 ns,
-3.295 ns). The closure ECO of r09 did not route (Open items), so release 1.1
-has no closed base and no sign-off yet; the table below is release 1.0's.
-Figures of this paragraph: run r09 on commits `ce9f1b7` (tree) and `8604a29`
-(routed base).
+**Status: release 1.2 is signed off.** Release 1.2 mends two pixel-path
+defects of the frozen RTL around a configuration copy (commit `a11b183`;
+specification, Configuration), lays the block out again with release 1.0's
+flow, clock tree and revision B ECO, closes it with the closure ECO in three
+rounds, and signs both revisions off (run r10,
+[runs/r10_copy_mend.rst](runs/r10_copy_mend.rst)). Release 1.1's power
+recovery (run r09) is deferred and was not released: its closure ECO did not
+route, its scripts stay in [eco/release_1_1](eco/release_1_1) outside the
+build and CI and run as they stand at commit `5911c42`, and its power goals
+have left the sign-off configurations. Release 1.0 is commit `cf01d27` (run
+rel1); the Release section says how to rebuild either release.
 
-Every database of rel1 equals, by SHA-1, the one signed off before it in
-steps (runs r08, r08c and r08b), apart from the global route's intermediate
-`5_1_grt.odb`, whose only difference is explained under Release, and its GDS
-files differ from those only in their time stamps. Figures come from the runs
-named in each row; runs/ holds their records.
+The RTL change after the freeze has two failing bench cases as its reason:
+`overrun_commit` (a commit copied at a frame start that overruns a complete
+frame changed that frame's last pairs in the pipeline) and `late_size` (a
+commit copied after a complete frame, while pairs past its width still
+arrived, applied the new size to them). Both failed on the frozen RTL and pass
+on the mended one; the other nine bench runs and their cases are unchanged.
 
 ## Targets and results
 
-The base column is the closed base (run r08 with the closure ECO, r08c), the
-revision B column `eco/revb.tcl` on it (r08b). Sign-off's figures are those of
-`signoff run --record` on each (flow and configurations of commit `b0f7525`,
-record [runs/r08_closure.rst](runs/r08_closure.rst)), which wrote
-runs/signoff.csv. The release run rel1 of commit `cf01d27` gave the same
-figures on the same databases: its record check compared the recorded ones
-within 2%, and each was equal. The own checks' figures (clock tree, scan) are
-from rel1.
+The base column is the closed base of run r10 (the routed base with three
+rounds of the closure ECO), the revision B column `eco/revb.tcl` on it.
+Sign-off's figures are those of `signoff run --record` on each, which wrote
+runs/signoff.csv (commit `9377584`, with every check but drc, lvs, ir, lock, coverage and mutants); the release run `make signoff` then
+in a clean clone of commit `9377584` gave SIGNOFF PASS on both revisions with the release bars, every figure within 2% of the record. Record: [runs/r10_copy_mend.rst](runs/r10_copy_mend.rst).
+Flow, scripts and configurations of commit `9377584`.
 
 | target | limit | base | revision B | state |
 |---|---|---|---|---|
 | throughput | 2 pixels per clock | 2.000 (bench on RTL and both netlists) | 2.000 (both netlists) | met |
 | latency | constant, at most 10 clocks | 9 to 9 | 9 to 9 | met |
-| setup, every mode, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | +0.059 ns (19,116 endpoints timed) | +0.059 ns; outputs at 6.5 ns with at least 1.948 ns to spare | met |
-| hold, every corner and mode | 50 ps uncertainty | +0.069 ns | +0.069 ns | met |
+| setup, every mode, ss 1.60 V 100 C | 12.5 ns, 0.35 ns uncertainty, 5% OCV | +0.054 ns (19,546 endpoints timed) | +0.054 ns | met |
+| hold, every corner and mode | 50 ps uncertainty | +0.050 ns | +0.050 ns | met |
 | pixel ports | base 5.0 ns; revision B 6.25 ns in, 6.5 ns out | met | met | met |
 | AHB ports, fabric clock | 9 ns outside, 20 ns | met | met | met |
-| pixel-clock tree, own script | insertion at most 3.5 ns, skew at most 0.6 ns | ss 2.73 to 3.30 ns, skew 0.567 ns; tt 0.330 ns; ff 0.245 ns | frozen (sign-off's frozen check) | met |
+| pixel-clock tree, own script | insertion at most 3.5 ns, skew at most 0.6 ns | ss 2.75 to 3.29 ns, skew 0.540 ns; tt 0.353 ns; ff 0.277 ns | frozen (sign-off's frozen check) | met |
 | clocks at the port registers | sign-off's clock checks | pass | pass | met |
 | electrical | Liberty and SDC slew, capacitance, fanout | no miss at any corner | no miss | met |
 | antenna | no violation | 0 | 0 | met |
 | routing | met1 to met4, no violation, no overflow | 0 router violations, no overflow | 0 | met |
-| static IR drop | 3% per rail, fed at the met5 strap ends, at sign-off's total power (SRAMs at their Liberty power plus 6 and 4 mW) | 0.40% (VDD), 0.39% (VSS) | 0.40% (VDD), 0.39% (VSS) | met |
-| power (release 1.0) | workload, typical corner; each SRAM at its Liberty clock-pin power (20.91 mW for the ten) plus the assumed 6 or 4 mW (56 mW) | 102.06 mW | 102.45 mW | figure |
-| standard-cell power (release 1.0; release 1.1 target at most 21.4 mW) | workload, tt, SRAM instances left out (`make power-split`) | 25.15 mW (run rel2's power report) | 25.54 mW | release 1.1: open |
+| static IR drop | 3% per rail, fed at the met5 strap ends, at sign-off's total power (SRAMs at their Liberty power plus 6 and 4 mW) | 0.39% (VDD), 0.40% (VSS) | 0.39%, 0.40% | met |
+| power | workload, typical corner; each SRAM at its Liberty clock-pin power (20.91 mW for the ten) plus the assumed 6 or 4 mW (56 mW) | 102.23 mW | 102.63 mW | figure |
+| standard-cell power (release 1.1's target of at most 21.4 mW deferred) | workload, tt, SRAM instances left out (`make power-split`) | 25.32 mW | 25.72 mW | figure; release 1.1's target open |
 | DRC, LVS | no error | DRC 0 (kit deck, 236 rules; density not checked); LVS clean | DRC 0; LVS clean | met |
 | outline | die 6,950,000 to 6,960,000 um², aspect 1.99 to 2.01 | 3,729.72 x 1,864.86 um (6,955,456 um², 2.0) | frozen | met |
-| scan | 16 chains, 25 MHz shift | shift simulation of the closed netlist (597 cycles): PASS; Icarus four-state runs: PASS | no register added or moved | met |
-| revision B ECO size | at most 1,500 cells added, resized or moved | -- | 254 added, 0 resized, 0 moved, 0 removed (sign-off's frozen check); logic, clock tree and outline kept | met |
-| size | about 37,000 cells (estimate), ceiling 74,000 | 59,536 at synthesis with `NOISE_SEGMENTS` = 8, the nearest setting (sign-off's count of the same netlist: 59,526) | -- | within the ceiling |
-| coverage | 90% lines and branches | 100% lines (723 of 723), 99.62% branches | -- | met |
+| scan | 16 chains, 25 MHz shift | shift simulation of the closed netlist (`make scan-sim` in the release run): PASS; Icarus four-state runs: PASS | no register added or moved | met |
+| revision B ECO size | at most 1,500 cells added, resized or moved | -- | 254 added, 0 resized, 0 moved (sign-off's frozen check: logic, clock tree and outline 0 changes) | met |
+| size | about 37,000 cells (estimate), ceiling 74,000 | 59,831 in sign-off's count of the synthesized netlist with `NOISE_SEGMENTS` = 8, the nearest setting (release 1.0: 59,526) | -- | within the ceiling |
+| coverage | 90% lines and branches | 100% lines (753 of 753), 99.63% branches (271 of 272) | -- | met |
 | mutants | 85% and 70% caught | 29 of 30 and 19 of 20 | -- | met |
 
 ## What changed to close
 
-Run r07 had missed setup by 1.067 ns, slew on 1,206 pins and the clock skew by
-0.47 ns, after a move of the configuration registers that r08 drops again.
-r08 gives every SRAM clock pin a leaf buffer (the SRAMs had been the tree's
-earliest sinks), routes the clock nets on met3 and met4, and routed in 54
-minutes with no violation. Sign-off's timing of r08 read -0.186 ns on 10
-endpoints and 961 slew misses, most on antenna diodes and on the scan outputs.
-The closure ECO times the layout with sign-off's own SPEF, adds repeaters on
-the sixteen scan outputs (their port buffers stood 1.6 to 2.9 mm from their
-pins), repairs slew, sizes the gates that the failing paths share, and routes
-the 326 changed nets again. Before and after, at ss:
+The mended RTL was laid out from synthesis with release 1.0's flow and clock
+tree (run r10): placement, tree and global route with no overflow, detailed
+route with no violation in 36 minutes. Sign-off's timing of the routed base
+read setup -0.179 ns and 778 slew misses. The closure ECO, as in release 1.0,
+times the layout with sign-off's own SPEF, adds repeaters on the scan outputs,
+repairs slew, sizes the gates that failing paths share and runs the resizer's
+setup and hold repair. Three things changed in it on the way:
 
-| figure | r07 | r08 | closed base |
-|---|---|---|---|
-| setup, sign-off | -1.067 ns, 160 endpoints | -0.186 ns, 10 endpoints | +0.059 ns |
-| slew misses, sign-off | 1,206 | 961 | 0 |
-| clock skew, own script | 1.065 ns | 0.564 ns | 0.567 ns |
-| clock insertion, own script | 3.596 ns | 3.295 ns | 3.297 ns |
-| detailed routing | 3 h 35 min | 54 min | 7 min (ECO) |
+- No register, latch or clock gate is sized. The first try sized two
+  `u_cfg_sync` registers, and the incremental route of their reset net stopped
+  with DRT-1231 (a pin without access point), as on run r09.
+- Where the incremental route still stops with DRT-1231, every signal net
+  loses its wires and the whole block is routed again on the kept global-route
+  guides. The first round needed it (DRT-1231 on `next_ratio_v[7]`'s
+  `RESET_B`, a net that the round had not touched), and that route ended with
+  no violation.
+- The closure runs three rounds, each on the round before's routed result with
+  sign-off's extraction of it. The repairs time a net that they create with
+  wire-load estimates, so a small repair buffer can meet a much heavier routed
+  net: the first round's result read -0.916 ns (a `clkbuf_1` driving 102 fF
+  in 1.5 ns), the second round's met setup and hold with 6 slew misses on one
+  enable net that its own antenna diodes had loaded, and the third round uses
+  no buffer smaller than a 4.
+
+| figure | routed base | round 1 | round 2 | round 3 (closed base) |
+|---|---|---|---|---|
+| setup, sign-off, ss | -0.179 ns | -0.916 ns | +0.054 ns | +0.054 ns |
+| hold, sign-off | +0.056 ns (closure's reading) | +0.045 ns (closure's reading) | +0.049 ns | +0.050 ns |
+| slew misses, sign-off, ss | 778 | 9 | 6 | 0 |
+| cells changed | -- | 76 resized, 113 added | 12 resized, 4 added | 1 resized |
+| routing | 36 min, 0 violations | whole block again on its guides, 0 violations | 37 nets, 0 violations | 2 nets, 0 violations |
 
 ## Open items
 
@@ -104,9 +109,11 @@ the 326 changed nets again. Before and after, at ss:
   not finish on the state banks. The mutant runs simulate a flattened netlist
   whose internal nets have generated names, so a bench can watch only the
   ports there, and no bench check was added for it.
-- **Free order**: pairs of a frame that is cut short and still in the pipeline
-  when the next frame starts may be processed with a commit copied at that
-  frame start (specification, Where requests meet).
+- **Free order**: the interface lets pairs of a cut frame that are still in
+  the pipeline when the next frame starts be processed with a commit copied
+  at that frame start. Since commit `a11b183` the block keeps the cut frame's
+  values for them, as for a complete frame, but the specification still
+  allows either.
 - **DRC scope**: the kit's deck does not check density, and the SRAMs are black
   boxes to it and to LVS. The SRAMs have a typical timing view only, so every
   path through one is an estimate at ss and ff, and their power is the 6 and
@@ -123,68 +130,47 @@ the 326 changed nets again. Before and after, at ss:
   timing-driven passes or the repair passes CI; `make place`, `.ci/run --full`
   and `make signoff` run them. Record: [runs/ci_placement.rst](runs/ci_placement.rst).
 
-- **Release 1.1 is not closed**: the closure ECO of run r09 did not route.
-  In seven tries its incremental route stopped with DRT-1231 on `RESET_B` pins
-  of registers on `u_cfg_sync`'s reset net (`cfg_ratio_v[6]`, `noise_x[183]`),
-  and the routes that ran after clearing around that net stood at 1,167 to
-  4,406 faults (record [runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)).
-  So there is no closed base or revision B of release 1.1, no sign-off run of
-  either, no hand-off views, and `make signoff` from a clean checkout has not
-  been run; `make closure` at this commit does not finish. runs/signoff.csv,
-  the layout picture and the integration notes' clock arrivals are release
-  1.0's. Revision B's standard-cell power, with its repeaters now `buf_4`, is
-  unmeasured and expected near the 21.4 mW target (base 21.0 mW before the
-  closure plus revision B's repeaters).
-
+- **Release 1.1's power recovery is deferred**: its standard-cell power target
+  of 21.4 mW (release 1.0: 25.15 mW) is not met by release 1.2, which keeps
+  release 1.0's clock tree (25.32 mW on the closed base). Run r09 reached
+  21.005 mW on a routed base with its own tree, but its closure ECO did not
+  route in seven tries (record
+  [runs/r09_power_recovery.rst](runs/r09_power_recovery.rst)). Those scripts
+  are in [eco/release_1_1](eco/release_1_1), outside the build and CI; they run
+  as they stand at commit `5911c42`. The target is not a requirement and is not
+  in the sign-off configurations.
+- **Closure rounds**: the closure ECO's repairs time the nets that they create
+  with wire-load estimates, which is why it takes three rounds; a layout change
+  that makes it add many buffers may need another round.
+- **Closure shortcuts in run r10**: after each change to the closure script the earlier rounds were not run again, since each change acts only in a later round; a clean build runs all three rounds with the committed script (record runs/r10_copy_mend.rst).
 [signoff/pending](signoff/pending) lists every open sign-off check; it is
 empty.
 
 ## Release
 
-Release 1.0 rebuilds from its commit, in a clean clone:
+**Release 1.2** is commit `9377584`'s design, flow and sign-off
+configuration. It rebuilds in a clean clone beside the project's locked
+limits:
+
+    git clone <this repository> lfm-1.2 && cd lfm-1.2 && git checkout 9377584
+    make signoff NUM_CORES=12
+
+which builds the base from the RTL, extracts it with sign-off, runs the three
+closure rounds and revision B, runs `signoff run --release` on both revisions
+side by side (`SIGNOFF_JOBS` threads each, 7 by default) and then the
+project's own checks (`make power-split`, `make scan-sim`, `make clock-tree`,
+`make bench-icarus`, the placement and floorplan checks). Run rel3 did so in a clean clone of commit `9377584` with the flow stages and closure rounds of run r10 built in that clone by the same targets: exit status 0, SIGNOFF PASS on both revisions (base 30 passed, revision B 31 passed, record check within 2%), power split, scan shift, clock tree, Icarus runs and the placement and floorplan checks passed.
+
+Release 1.0 rebuilds from its commit in the same way:
 
     git clone <this repository> lfm-1.0 && cd lfm-1.0 && git checkout cf01d27
     make signoff NUM_CORES=12
 
-Its build gives rel1's databases by SHA-1 (run rel2 showed it for commit
-`cf02165`, whose design and flow are release 1.0's), and its own README its
-figures.
-
-**Release 1.0** is commit `cf01d27`'s design, flow and sign-off
-configuration, signed off by run rel1: `make signoff NUM_CORES=12` on a clean
-checkout of that commit, which ended with exit status 0 after 4 h 16 min
-(record: [runs/release_1_0.rst](runs/release_1_0.rst)). The hand-off views of
-both revisions were built in the same checkout from that run's databases, with
-the closure and revision B targets taken as up to date (`make -o closure -o
-revb handoff-base handoff-revb`); `make handoff` as written then, run there
-afterwards, rebuilt the closure and revision B and gave the same databases and
-views. What stays open is listed above; none of it is a sign-off check.
-
-The commits after it leave the RTL, the flow's configuration, scripts and
-SDC, the ECO script and sign-off's configuration as they were, so the design
-and its sign-off are release 1.0's. They change this README, runs/, `.ci/run`,
-new scripts (`gds_compare.py`, `odb_compare.py`, `check_views.py`) and these
-Makefile targets:
-
-- `make closure` and `make revb` are file targets now: each runs again only
-  when a database before it, a flow or ECO script, an SDC, the flow's
-  configuration or sign-off's configuration is newer than its result. In the
-  release checkout, `make handoff` after them rebuilt only the views
-  (figures in [runs/release_1_0.rst](runs/release_1_0.rst)).
-- `make handoff` checks the three timing views of each revision against each
-  other (`scripts/check_views.py`): every delay arc must be slower at ss than
-  at tt and at tt than at ff, which a view written with another corner's
-  delays fails.
-- `make ci-place` is CI's own placement, and `make signoff` runs the placement
-  and floorplan checks on the flow's own `3_place.odb`, which CI no longer
-  places.
-
-The one database of the release run that differed from the earlier build, the
-global route's `5_1_grt.odb`, differs only in the pin-access pattern index of
-its 6,249 antenna diodes, which the router's multi-threaded pin-access step
-numbers in the order its threads finish; the detailed router computes pin
-access again, and the routed databases are equal (`scripts/odb_compare.py`,
-[runs/release_1_0.rst](runs/release_1_0.rst)).
+Its build gave rel1's databases by SHA-1 (run rel2 showed it for commit
+`cf02165`), and its own README gives its figures; record
+[runs/release_1_0.rst](runs/release_1_0.rst). Release 1.0's hand-off views
+were built in its release checkout (`make handoff`). Release 1.2's hand-off
+views are built by `make handoff` from its databases; they were not rebuilt in this session (open).
 
 ## Tools and commands
 
@@ -207,14 +193,14 @@ The project needs these tools:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow into build/lfm, each stage from the one before (12 threads) |
 | `make check-place`, `make check-floorplan` | the placed design against its constraints; the floorplan targets |
 | `make ci-place` | CI's own placement in build/ci: global placement without the timing-driven passes, detailed placement without the resizer's repair |
-| `make closure` | the closure ECO on the routed base, timed with sign-off's extraction, in build/lfm_closed: the signed-off base |
+| `make closure` | the closure ECO on the routed base in three rounds (build/lfm_closed1, build/lfm_closed2, build/lfm_closed), each timed with sign-off's extraction of the round before: the signed-off base |
 | `make revb` | revision B: eco/revb.tcl on the closed base, its final report and GDS, in build/lfm_revb |
 | `make handoff` | GDS, LEF, netlist, SDC per mode, and SPEF and Liberty per corner of both revisions, in build/handoff |
 | `make scan-sim`, `make clock-tree` | scan shift simulation of the closed netlist; clock-tree insertion and skew at every corner |
 | `make ir-sources`, `make unit-places`, `make picture` | IR-drop feed points from the floorplan; where the units sit; the layout picture |
-| `make power-split` | the standard cells' power by group from sign-off's power report of each revision, held to 21.4 mW (run by `make signoff`) |
+| `make power-split` | the standard cells' power by group from sign-off's power report of each revision, held to `POWER_STD_MAX` mW when given (run by `make signoff`, without a limit) |
 | `make clock-power` | the clock network's power estimated on a database before sign-off (default: the tree step's), for judging a tree |
-| `make signoff` | both revisions from a clean checkout, `signoff run --release` on each and the project's own checks |
+| `make signoff` | both revisions from a clean checkout, `signoff run --release` on each (side by side) and the project's own checks |
 | `python3 scripts/gds_compare.py A B` | two GDS files record by record, time stamps left out |
 | `openroad -python -exit -no_init scripts/odb_compare.py A B` | two databases part by part: instances, nets and guides, access points, pin-access indices, top-level pins, blockages |
 | `python3 scripts/check_views.py SLOW TYPICAL FAST` | the hand-off timing views in corner order (run by `make handoff`) |
@@ -222,10 +208,10 @@ The project needs these tools:
 The test command is `.ci/run`: the model, the cases, sign-off's function
 checks, CI's own placement of the design at full size (`make ci-place`),
 `signoff run --early` on it and the placement and floorplan checks. It ends
-with a line `N passed, M failed`, and took 914 s on a clean clone of commit
-`cf02165` alone on the machine (run ci2,
-[runs/ci_placement.rst](runs/ci_placement.rst)). On a clean clone of commit
-`8604a29` (release 1.1's tree and power targets) it passed 9 of 9 in 1,048 s,
-with run r09's closure ECO running beside it (run ci3). `.ci/run --full` runs the
+with a line `N passed, M failed`. On a clean clone of commit `1398cbe` (the
+mended RTL and its cases) with an empty HOME it passed 9 of 9 in 499 s, with
+run r10's placement beside it; on a clean clone of commit `9377584` it passed 9 of 9 in 584 s, beside the release run. It took 914 s on a clean clone of
+commit `cf02165` alone on the machine (run ci2,
+[runs/ci_placement.rst](runs/ci_placement.rst)). `.ci/run --full` runs the
 same on the flow's own placement (`make place`); with that placement CI took
 2,113 s (run ci1, commit `985dbe8`).
