@@ -58,7 +58,9 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
        reset makes the pixel side copy defaults that nobody committed.
      - Four-phase request and acknowledge levels, both low after either reset,
        with separate *done* and *cancelled* acknowledges. A pixel reset restores
-       the defaults and answers a pending commit with *cancelled*. A fabric
+       the defaults and answers a pending commit with *cancelled*, unless the
+       reset ends before the fabric raises that commit's request (interface
+       document, Where requests meet: the commit then ends done). A fabric
        reset drops the request and keeps the active set.
      - Bench ``pix_reset`` and ``ahb_reset``: each reset alone, inside and
        outside a commit, after odd and even numbers of commits.

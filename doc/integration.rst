@@ -141,7 +141,8 @@ reset           behaviour at the pin
                 at the second rising edge, so the first pair accepted is the one
                 sampled at the third rising edge. Under ``test_mode`` the
                 synchronizer is bypassed and the pin resets the pixel domain
-                directly.
+                directly, so the first pair accepted is the one sampled at the
+                first rising edge after the release.
 ``hresetn``     Low active and released synchronously to ``hclk``, as AHB-Lite
                 defines. It resets the fabric domain directly, with no
                 synchronizer, so a transfer whose address phase is sampled at the

@@ -80,7 +80,8 @@ outside         An accepted pair that is not inside (before the first frame
 short line      A line start while the current line of the frame has started
                 and is not complete. The unfinished tile segment of that line
                 is dropped and the frame is marked damaged. Sets
-                ``LINE_LENGTH``.
+                ``LINE_LENGTH``. Lines past ``H``, and lines before the first
+                frame start, never set it.
 early frame     A frame start while the current frame has started and is not
                 complete. Its queued update jobs are cancelled and its bank is
                 never marked valid. Sets ``EARLY_FRAME``.
@@ -213,6 +214,7 @@ bits     field      meaning
 7:0      conf       LED confidence, 0 to 255
 11:8     persist    frames left before the confidence may fall
 27:12    mean       mean brightness, ``base >> 8`` averaged over frames
+                    (in the last tile row scaled by ``r / 32``, Update job)
 29:28    exposure   chosen exposure of the tile (0 none, 1 short, 2 very short)
 31:30    --         zero
 =======  =========  ==========================================================
@@ -266,15 +268,19 @@ parameters, so it ends correctly after the next frame start. For each tile
    mean'     = hist ? (mean + m + 1) >> 1 : m
    exposure' = F == 0 ? exposure : (2 * FV > F ? 2 : 1)
 
-A tile whose brightness has moved by more than half of its mean has changed
-its content, for example because an object moved through it, so its persistence
+``m = B >> 10`` in every row, so in the last row of ``r`` lines it is the
+tile's mean brightness times ``r / 32`` (the missing lines count as zero). A
+tile whose brightness has moved by more than half of its mean has changed its
+content, for example because an object moved through it, so its persistence
 ends at once. ``conf'`` stays within 0 to 255 and ``persist'`` within 0 to 15.
 The new word is written to tile ``(tx, ty)`` of the new bank.
 
 The update engine starts a tile at most every two clocks and holds one running
-and one waiting job. A row takes at most ``2 * TW + 16`` clocks when its memory
-ports are free, well within a line, and the last row of a 1920-pixel frame takes
-at most 136 clocks, within the 512 clocks of vertical blanking.
+and one waiting job. A row takes at most ``2 * TW + 16`` clocks, counted from
+the capture of the row's last pair, when its memory ports are free. That is
+well within a line, and the last row of a 1920-pixel frame takes at most 136
+clocks, within the 512 clocks of vertical blanking. The point from which the
+time counts decides when a frame start is an overrun.
 
 Interpolation
 -------------
@@ -351,10 +357,11 @@ Resets
 ``pix_rst_n`` is asserted asynchronously and released through a two-flop reset
 synchronizer. Its release ends the internal reset at the second rising edge of
 ``pix_clk``, and the first pair accepted is the one sampled at the third rising
-edge. In ``test_mode`` the synchronizer is bypassed. ``hresetn`` is released
-synchronously to ``hclk`` by the system, as AHB-Lite defines, and resets the
-fabric domain directly, so a transfer whose address phase is sampled at the first
-rising edge after the release is served.
+edge. In ``test_mode`` the synchronizer is bypassed, and the first pair accepted
+is the one sampled at the first rising edge after ``pix_rst_n`` rises.
+``hresetn`` is released synchronously to ``hclk`` by the system, as AHB-Lite
+defines, and resets the fabric domain directly, so a transfer whose address
+phase is sampled at the first rising edge after the release is served.
 
 ===================  =========================================================
 reset                effect
@@ -362,8 +369,9 @@ reset                effect
 ``pix_rst_n`` alone  Pixel pipeline emptied (pairs in flight are lost, the
                      outputs go invalid). Active registers to their defaults,
                      pending commit cancelled (reported on the fabric side),
-                     both bank valid bits cleared, jobs cancelled, no frame in
-                     progress, pixel status cleared. The fabric side keeps
+                     except as the interface document gives under Where
+                     requests meet. Both bank valid bits cleared, jobs
+                     cancelled, no frame in progress, pixel status cleared. The fabric side keeps
                      running and keeps its staging registers.
 ``hresetn`` alone    Request dropped at once, so no copy starts. AHB state and
                      the fabric status bits cleared. The staging registers
