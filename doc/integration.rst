@@ -305,10 +305,10 @@ the slow corner and hides hold misses at chip level. ``make handoff`` then
 checks the three views of each revision against each other
 (``scripts/check_views.py``): every delay arc, the clock-tree arcs among them,
 must be slower at the slow corner than at the typical one and slower there
-than at the fast one. Both revisions' views pass, 362 arcs each, with the fast
-arc 0.31 to 0.39 times the slow one at the smallest load (release 1.0's
-release checkout, ``make handoff`` after the release run rel1; release 1.2's
-views: not rebuilt yet).
+than at the fast one. Release 1.2's views pass for both revisions, 362 arcs
+each, with the fast arc 0.31 to 0.39 times the slow one at the smallest load
+(``make handoff`` in the checkout of the release run rel3, commit ``9377584``,
+on its signed-off databases).
 
 The views leave out the following:
 

@@ -33,13 +33,13 @@ slow corner with ideal clocks. The worst path was the new scene-change compare
 on the state read path (capture register, bank mux, compare, persistence
 select), and the next ones the interpolation's first-column arithmetic:
 
-==============================  =========  ========
-endpoint                        slack (ns) cause
-==============================  =========  ========
-``u_temporal/update_persist``   -0.58      compare on the read path
-``u_interp/conf0[7]``           -0.13      column read to confidence
+==============================  ============  ========================
+endpoint                        slack (ns)    cause
+==============================  ============  ========================
+``u_temporal/update_persist``   -0.58         compare on the read path
+``u_interp/conf0[7]``           -0.13         column read to confidence
 worst setup, TNS                -0.58, -2.57
-==============================  =========  ========
+==============================  ============  ========================
 
 The compare moved a clock later, onto registered copies of the old mean and the
 new level (``lfm_temporal``), which takes it off the read path.

@@ -126,38 +126,38 @@ closure ECO on it. With sign-off's parasitics it read setup -0.195 ns (tns
 capacitance miss (72 cells resized, 118 added). Four tries were needed to
 route it, each from the same routed base:
 
-=====  ==========  ===========================================================  ===============================================
-try    commit      change in the closure ECO                                    result
-=====  ==========  ===========================================================  ===============================================
-1      ``8604a29`` a diode beside the pin that the antenna rounds left          one SRAM output over its 30 fF limit stood after
-                                                                                 the repairs (``u_bank_b2/u_macro/dout0[19]``;
-                                                                                 ``repair_design`` does not buffer at a macro
-                                                                                 pin); the route stopped with DRT-1231 on
-                                                                                 ``u_cfg_sync/cfg_ratio_v[6]``'s ``RESET_B``
-2      ``36506ed`` the nets of every cell within 5 um of a changed one routed    no capacitance miss; DRT-1231 on the same pin
-                   again (``62a85b1``); a ``buf_2`` beside a macro output pin
-                   over its limit
-3      ``49930a2`` one site of padding beside every changed cell                DRT-1231 on the same pin, which has no changed
-                                                                                 cell within 10 um
-4      ``ca6b515`` when the router names a pin without access point, the nets   the second route stopped on another register of
-                   of every cell within 5 um of it lose their wires and the      the same kind (``u_cfg_sync/noise_x[183]``,
-                   route runs again                                              ``RESET_B``), and the third stood at 4,406
-                                                                                 faults (3,578 shorts), left by wires that the
-                                                                                 stopped routes had written; stopped
-5      ``ab2b120`` after such a stop, every net routed again so far loses its   two stops (``cfg_ratio_v[6]``, then
-                   wires once more, with those of every cell on the named        ``noise_x[183]``); the third route fell from
-                   pin's net and within 5 um of one                              12,185 faults to 4,709 in three iterations,
-                                                                                 on the same course as try 4, and was stopped
-6      ``d107557`` registers held don't-touch through the repairs; only the     ``repair_design`` stopped with RSZ-3006 (it
-                   changed cells' nets routed again (no neighbours)              could not buffer the registers' inputs)
-7      ``def5a29`` the register cells don't-use through the repairs in place    setup +0.056 ns, hold +0.052 ns on sign-off's
-                   of don't-touch; the grouped sizing skips registers            parasitics, 70 cells resized and 121 added,
-                                                                                 302 nets to route; DRT-1231 again on
-                                                                                 ``cfg_ratio_v[6]`` and then ``noise_x[183]``,
-                                                                                 and the third route stood at 1,167 faults
-                                                                                 for 60 iterations; stopped at the session's
-                                                                                 end
-=====  ==========  ===========================================================  ===============================================
+=====  ===========  ===========================================================  ===============================================
+try    commit       change in the closure ECO                                    result
+=====  ===========  ===========================================================  ===============================================
+1      ``8604a29``  a diode beside the pin that the antenna rounds left          one SRAM output over its 30 fF limit stood after
+                                                                                  the repairs (``u_bank_b2/u_macro/dout0[19]``;
+                                                                                  ``repair_design`` does not buffer at a macro
+                                                                                  pin); the route stopped with DRT-1231 on
+                                                                                  ``u_cfg_sync/cfg_ratio_v[6]``'s ``RESET_B``
+2      ``36506ed``  the nets of every cell within 5 um of a changed one routed    no capacitance miss; DRT-1231 on the same pin
+                    again (``62a85b1``); a ``buf_2`` beside a macro output pin
+                    over its limit
+3      ``49930a2``  one site of padding beside every changed cell                DRT-1231 on the same pin, which has no changed
+                                                                                  cell within 10 um
+4      ``ca6b515``  when the router names a pin without access point, the nets   the second route stopped on another register of
+                    of every cell within 5 um of it lose their wires and the      the same kind (``u_cfg_sync/noise_x[183]``,
+                    route runs again                                              ``RESET_B``), and the third stood at 4,406
+                                                                                  faults (3,578 shorts), left by wires that the
+                                                                                  stopped routes had written; stopped
+5      ``ab2b120``  after such a stop, every net routed again so far loses its   two stops (``cfg_ratio_v[6]``, then
+                    wires once more, with those of every cell on the named        ``noise_x[183]``); the third route fell from
+                    pin's net and within 5 um of one                              12,185 faults to 4,709 in three iterations,
+                                                                                  on the same course as try 4, and was stopped
+6      ``d107557``  registers held don't-touch through the repairs; only the     ``repair_design`` stopped with RSZ-3006 (it
+                    changed cells' nets routed again (no neighbours)              could not buffer the registers' inputs)
+7      ``def5a29``  the register cells don't-use through the repairs in place    setup +0.056 ns, hold +0.052 ns on sign-off's
+                    of don't-touch; the grouped sizing skips registers            parasitics, 70 cells resized and 121 added,
+                                                                                  302 nets to route; DRT-1231 again on
+                                                                                  ``cfg_ratio_v[6]`` and then ``noise_x[183]``,
+                                                                                  and the third route stood at 1,167 faults
+                                                                                  for 60 iterations; stopped at the session's
+                                                                                  end
+=====  ===========  ===========================================================  ===============================================
 
 The closure of r09 is therefore open. Try 7 sized no register, so the reset net
 of ``u_cfg_sync`` is routed again for another reason: a cell that the repairs

@@ -93,34 +93,34 @@ Each round ran ``flow/scripts/closure.tcl`` on the round before's routed
 result with sign-off's SPEF of that result (``--only parasitics``), then the
 flow's final report and GDS. Rounds and tries, in order:
 
-=====  ==========  ==================================================  ========================================================
-try    commit      closure ECO                                          result
-=====  ==========  ==================================================  ========================================================
-1      ``1398cbe`` release 1.0's closure, one round                     repairs to +0.051 ns (sizing two ``u_cfg_sync``
-                                                                        registers among them); incremental route stopped with
-                                                                        DRT-1231 on ``u_cfg_sync/next_ratio_v[7]``'s ``RESET_B``
-2      ``15d850c`` no register, latch or clock gate sized; on           repairs to +0.058 ns (76 resized, 113 added, 311 nets);
-                   DRT-1231 the whole block routed again on its         DRT-1231 on the same pin, although its net was not among
-                   global-route guides                                  those routed again; the whole-block route ended with 0
-                                                                        violations, antennas repaired. Sign-off of it: setup
-                                                                        -0.916 ns (a ``clkbuf_1`` that ``repair_design`` had
-                                                                        added, ``wire19289``, drove 102 fF in 1.5 ns), 9 slew
-                                                                        and 2 capacitance misses (one an SRAM output, 29.5 fF
-                                                                        for 27.56)
-3      ``87e6bef`` second round on try 2's result, with sign-off's      repairs to +0.054 ns (12 resized, 4 added, one
-                   SPEF of it; SRAM outputs over their limit            ``buf_2`` at ``u_tile_stats/u_psum1`` ``dout0[6]``);
-                   buffered                                             incremental route of 37 nets, 0 violations. Sign-off:
-                                                                        setup +0.054 ns, hold +0.049 ns, 6 slew misses at ss
-                                                                        on one hclk enable net (``u_regs/g_noise[3].u_ng_gate``,
-                                                                        1.139 ns), loaded by an antenna diode of the round
-4      ``d99998d`` third round, slew margin 20%                         44 cells added and 69 resized; sign-off: 32 slew and
-                                                                        4 capacitance misses, all on nets of buffers that the
-                                                                        round had added (``wire19326``: 115 fF, 2.1 ns). The
-                                                                        repairs time a net that they create with wire-load
-                                                                        estimates (EST-0027)
-5      ``436a650`` third round, slew margin 10%, no buffer smaller      1 cell resized, 2 nets routed again, 0 violations
-                   than a 4 (from the third round on)
-=====  ==========  ==================================================  ========================================================
+=====  ===========  ==================================================  ========================================================
+try    commit       closure ECO                                          result
+=====  ===========  ==================================================  ========================================================
+1      ``1398cbe``  release 1.0's closure, one round                     repairs to +0.051 ns (sizing two ``u_cfg_sync``
+                                                                         registers among them); incremental route stopped with
+                                                                         DRT-1231 on ``u_cfg_sync/next_ratio_v[7]``'s ``RESET_B``
+2      ``15d850c``  no register, latch or clock gate sized; on           repairs to +0.058 ns (76 resized, 113 added, 311 nets);
+                    DRT-1231 the whole block routed again on its         DRT-1231 on the same pin, although its net was not among
+                    global-route guides                                  those routed again; the whole-block route ended with 0
+                                                                         violations, antennas repaired. Sign-off of it: setup
+                                                                         -0.916 ns (a ``clkbuf_1`` that ``repair_design`` had
+                                                                         added, ``wire19289``, drove 102 fF in 1.5 ns), 9 slew
+                                                                         and 2 capacitance misses (one an SRAM output, 29.5 fF
+                                                                         for 27.56)
+3      ``87e6bef``  second round on try 2's result, with sign-off's      repairs to +0.054 ns (12 resized, 4 added, one
+                    SPEF of it; SRAM outputs over their limit            ``buf_2`` at ``u_tile_stats/u_psum1`` ``dout0[6]``);
+                    buffered                                             incremental route of 37 nets, 0 violations. Sign-off:
+                                                                         setup +0.054 ns, hold +0.049 ns, 6 slew misses at ss
+                                                                         on one hclk enable net (``u_regs/g_noise[3].u_ng_gate``,
+                                                                         1.139 ns), loaded by an antenna diode of the round
+4      ``d99998d``  third round, slew margin 20%                         44 cells added and 69 resized; sign-off: 32 slew and
+                                                                         4 capacitance misses, all on nets of buffers that the
+                                                                         round had added (``wire19326``: 115 fF, 2.1 ns). The
+                                                                         repairs time a net that they create with wire-load
+                                                                         estimates (EST-0027)
+5      ``436a650``  third round, slew margin 10%, no buffer smaller      1 cell resized, 2 nets routed again, 0 violations
+                    than a 4 (from the third round on)
+=====  ===========  ==================================================  ========================================================
 
 Tries 1 and 2 were the first round (try 2's result is build/lfm_closed1), try
 3 the second (build/lfm_closed2), try 5 the third (build/lfm_closed, the
@@ -175,7 +175,32 @@ Record checks 20 of 20 and 21 of 21 items; IR drop 0.39% and 0.40%; DRC 236
 rules, 0 (density not checked); LVS clean; revision B's frozen check 0 changes
 to logic, clock tree and outline, 254 ECO cells; power split 25.321 and
 25.720 mW of standard cells; scan shift, clock tree, Icarus runs, placement
-and floorplan checks passed. Hand-off views were not rebuilt.
+and floorplan checks passed.
+
+Hand-off views
+--------------
+
+In the same checkout, after the release run, ``make handoff NUM_CORES=3``
+took the closure and revision B as up to date and wrote both revisions' views
+in build/handoff (about 5 minutes; exit status 0). Each corner's SPEF and
+Liberty view came from a session with only that corner loaded.
+``scripts/check_views.py`` on each revision: 362 delay arcs, 0 out of corner
+order, fast over slow at the first entry 0.31 to 0.39, pass. SHA-1 of the
+views (the GDS carries a time stamp and differs between builds):
+
+===============  ==========================================  ==========================================
+view             base                                        revision B
+===============  ==========================================  ==========================================
+lfm_slow.lib     b42d6b67cbfef007dbc1def87d58c86d6d81a431    727cd7b53c410051d7c4bb1ccf4330156c2e7b44
+lfm_typical.lib  8a9e042c52a1a0a414b664109267d99a8bcc477a    d641960a33e7b661269a63940caa93a1bc4fe2f1
+lfm_fast.lib     9c94d3fc39716e7647d67421e4aba394182ba3d2    9626e1ee99b3e23b64be818ce98a7f83647e4987
+lfm.lef          76371949be652ae989deac3bb98b8ad273911bd9    97128bb3c0e0383199baf40e99da7f3d31faf0ea
+lfm.v            5156b18100a5c03c22f9e9c90cc279dd6ee8fb95    7ba82611b2ca51e4ad0c261aab14fb2d0fb68636
+===============  ==========================================  ==========================================
+
+The final databases read there: base 6_final.odb
+``e4be767237ae8b22f70bf9704270f159c1006823``, revision B
+``fb38f14084f5605020ed0afb4778b307a7dfd383``.
 
 ``.ci/run`` on a clean clone of commit ``9377584`` beside it: 9 passed, 0
 failed, 584 s.
