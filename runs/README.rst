@@ -14,7 +14,10 @@ off with the release bars. rel2 is ``make handoff`` from a clean checkout of
 commit ``cf02165``, with the closure and revision B as file targets, and the
 sign-off of both revisions on its databases. r09 is release 1.1's power
 recovery (new clock tree); its WNS is the closure ECO's reading of sign-off's
-extraction of the routed base, and its closure is open.
+extraction of the routed base, and its closure is open. rel3 is the release
+run of release 1.2 in run r10's checkout; rel4 is ``make signoff`` and
+``make handoff`` for release 1.2 from an empty build folder, which rebuilt r10's
+databases equal by SHA-1 and signed both revisions off.
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -34,4 +37,5 @@ rel2   make handoff, clean checkout      +0.059   0         met     0         0 
 r09    routed; closure ECO not routed    -0.195   -0.35     met     0         0            --            r09_power_recovery.rst
 r10    closed in 3 rounds, SIGNOFF PASS  +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
 rel3   make signoff, both revisions      +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
+rel4   make signoff, empty build folder  +0.054   0         met     0         0            0.470 mm2     rel4_fresh_build.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

@@ -13,11 +13,20 @@ in [doc/integration.rst](doc/integration.rst) and the review of the plan in
 
 ![layout of the closed base (run r10 after its third closure round, `make picture`): the two macro rows against the north and south edges, the AHB channel in the north row and the east strip beside the south row; met2 and met3 shown](doc/layout.png)
 
-**Status: release 1.2 is signed off.** Release 1.2 mends two pixel-path
-defects of the frozen RTL around a configuration copy (commit `a11b183`;
-specification, Configuration), lays the block out again with release 1.0's
-flow, clock tree and revision B ECO, closes it with the closure ECO in three
-rounds, and signs both revisions off (run r10,
+**Status: release 1.2 is signed off, and the head builds it.** The head's
+RTL, flow configuration, scripts, SDC, ECO scripts and sign-off configuration
+are those of commit `9377584`, release 1.2; the commits after it change
+documents and run records only. `make signoff` at the head builds release
+1.2's base and revision B from the RTL and signs both off: run rel4 did so
+from an empty build folder at commit `cfab146` (SIGNOFF PASS on both, every
+database equal by SHA-1 to run r10's, record
+[runs/rel4_fresh_build.rst](runs/rel4_fresh_build.rst)). No sign-off check
+fails at the head, so [signoff/pending](signoff/pending) is empty.
+
+Release 1.2 mends two pixel-path defects of the frozen RTL around a
+configuration copy (commit `a11b183`; specification, Configuration), lays the
+block out again with release 1.0's flow, clock tree and revision B ECO, and
+closes it with the closure ECO in three rounds (run r10,
 [runs/r10_copy_mend.rst](runs/r10_copy_mend.rst)). Release 1.1's power
 recovery (run r09) is deferred and was not released: its closure ECO did not
 route, its scripts stay in [eco/release_1_1](eco/release_1_1) outside the
@@ -35,11 +44,15 @@ on the mended one; the other nine bench runs and their cases are unchanged.
 ## Targets and results
 
 The base column is the closed base of run r10 (the routed base with three
-rounds of the closure ECO), the revision B column `eco/revb.tcl` on it.
+rounds of the closure ECO), the revision B column `eco/revb.tcl` on it, both
+built with the flow, scripts and configurations of commit `9377584`.
 Sign-off's figures are those of `signoff run --record` on each, which wrote
-runs/signoff.csv (commit `9377584`, with every check but drc, lvs, ir, lock, coverage and mutants); the release run `make signoff` then
-in a clean clone of commit `9377584` gave SIGNOFF PASS on both revisions with the release bars, every figure within 2% of the record. Record: [runs/r10_copy_mend.rst](runs/r10_copy_mend.rst).
-Flow, scripts and configurations of commit `9377584`.
+runs/signoff.csv (commit `9377584`, with every check but drc, lvs, ir, lock,
+coverage and mutants). The release runs rel3 (in run r10's checkout) and rel4
+(from an empty build folder, the same databases by SHA-1) gave SIGNOFF PASS
+on both revisions with the release bars, every figure within 2% of the record
+(records [runs/r10_copy_mend.rst](runs/r10_copy_mend.rst) and
+[runs/rel4_fresh_build.rst](runs/rel4_fresh_build.rst)).
 
 | target | limit | base | revision B | state |
 |---|---|---|---|---|
@@ -114,6 +127,14 @@ setup and hold repair. Three things changed in it on the way:
   at that frame start. Since commit `a11b183` the block keeps the cut frame's
   values for them, as for a complete frame, but the specification still
   allows either.
+- **Pixel reset just after a commit**: a `pix_rst_n` that ends before the
+  fabric raises a pending commit's request (one `hclk` cycle after its
+  `COMMIT` write) lets the pixel side copy that commit after the reset, so the
+  commit ends done instead of cancelled (interface, Where requests meet, one
+  of its five free-order cases). It follows from the handshake in the RTL:
+  the request rises one `hclk` cycle after the write's data phase, and a pixel
+  side already out of reset then sees it low first and is armed. The bench
+  has no case that drives that timing.
 - **DRC scope**: the kit's deck does not check density, and the SRAMs are black
   boxes to it and to LVS. The SRAMs have a typical timing view only, so every
   path through one is an estimate at ss and ff, and their power is the 6 and
@@ -142,15 +163,14 @@ setup and hold repair. Three things changed in it on the way:
 - **Closure rounds**: the closure ECO's repairs time the nets that they create
   with wire-load estimates, which is why it takes three rounds; a layout change
   that makes it add many buffers may need another round.
-- **Closure shortcuts in run r10**: after each change to the closure script the earlier rounds were not run again, since each change acts only in a later round; a clean build runs all three rounds with the committed script (record runs/r10_copy_mend.rst).
+
 [signoff/pending](signoff/pending) lists every open sign-off check; it is
-empty.
+empty, since no sign-off check fails at the head (run rel4).
 
 ## Release
 
-**Release 1.2** is commit `9377584`'s design, flow and sign-off
-configuration. It rebuilds in a clean clone beside the project's locked
-limits:
+Release 1.2 rebuilds in a clean clone, at its commit or at the head, beside
+the project's locked limits:
 
     git clone <this repository> lfm-1.2 && cd lfm-1.2 && git checkout 9377584
     make signoff NUM_CORES=12
@@ -159,7 +179,14 @@ which builds the base from the RTL, extracts it with sign-off, runs the three
 closure rounds and revision B, runs `signoff run --release` on both revisions
 side by side (`SIGNOFF_JOBS` threads each, 7 by default) and then the
 project's own checks (`make power-split`, `make scan-sim`, `make clock-tree`,
-`make bench-icarus`, the placement and floorplan checks). Run rel3 did so in a clean clone of commit `9377584` with the flow stages and closure rounds of run r10 built in that clone by the same targets: exit status 0, SIGNOFF PASS on both revisions (base 30 passed, revision B 31 passed, record check within 2%), power split, scan shift, clock tree, Icarus runs and the placement and floorplan checks passed.
+`make bench-icarus`, the placement and floorplan checks). Run rel4 did so in
+a clean clone of commit `cfab146` with an empty build folder, at 12 threads, in
+2 h 30 min: exit status 0, SIGNOFF PASS on both revisions (base 30 passed,
+revision B 31 passed, record check within 2%), and power split, scan shift,
+clock tree, Icarus runs and the placement and floorplan checks passed. Every
+database, from the floorplan to revision B, equals run r10's by SHA-1. Run rel3
+had done the same in run r10's checkout, with the flow stages and closure
+rounds built there.
 
 Release 1.0 rebuilds from its commit in the same way:
 
@@ -170,7 +197,9 @@ Its build gave rel1's databases by SHA-1 (run rel2 showed it for commit
 `cf02165`), and its own README gives its figures; record
 [runs/release_1_0.rst](runs/release_1_0.rst). Release 1.0's hand-off views
 were built in its release checkout (`make handoff`). Release 1.2's hand-off
-views are built by `make handoff` from its databases; they were not rebuilt in this session (open).
+views are built by `make handoff` from its databases: in run rel3's checkout
+and in run rel4, with equal Liberty views, LEF and netlist by SHA-1, and the
+view check passed for both revisions (integration notes, Hand-off views).
 
 ## Tools and commands
 
@@ -210,7 +239,9 @@ checks, CI's own placement of the design at full size (`make ci-place`),
 `signoff run --early` on it and the placement and floorplan checks. It ends
 with a line `N passed, M failed`. On a clean clone of commit `1398cbe` (the
 mended RTL and its cases) with an empty HOME it passed 9 of 9 in 499 s, with
-run r10's placement beside it; on a clean clone of commit `9377584` it passed 9 of 9 in 584 s, beside the release run. It took 914 s on a clean clone of
+run r10's placement beside it; on a clean clone of commit `9377584` it passed
+9 of 9 in 584 s, beside the release run; on a clean clone of commit `5253e8e`
+it passed 9 of 9 in 411 s, alone on the machine. It took 914 s on a clean clone of
 commit `cf02165` alone on the machine (run ci2,
 [runs/ci_placement.rst](runs/ci_placement.rst)). `.ci/run --full` runs the
 same on the flow's own placement (`make place`); with that placement CI took
