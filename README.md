@@ -125,8 +125,8 @@ setup and hold repair. Three things changed in it on the way:
 - **Free order**: the interface lets pairs of a cut frame that are still in
   the pipeline when the next frame starts be processed with a commit copied
   at that frame start. Since commit `a11b183` the block keeps the cut frame's
-  values for them, as for a complete frame, but the specification still
-  allows either.
+  values for them, as for a complete frame, but the interface still allows
+  either.
 - **Pixel reset just after a commit**: a `pix_rst_n` that ends before the
   fabric raises a pending commit's request (one `hclk` cycle after its
   `COMMIT` write) lets the pixel side copy that commit after the reset, so the
