@@ -44,7 +44,8 @@
       "+test=ahb",
       "+test=blanking",
       "+test=overrun_commit",
-      "+test=late_size"
+      "+test=late_size",
+      "+test=reset_copy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -124,8 +124,10 @@ class Case:
     def busy(self, cycles):
         self.ahb.append((AHB_BUSY << 124) | cycles)
 
-    def hreset(self, cycles):
-        self.ahb.append((AHB_HRESET << 124) | cycles)
+    def hreset(self, cycles, delay_ps=0):
+        """hresetn low at `cycles` hclk edges; it falls delay_ps after an edge (1000 or less: the
+        bench's usual 1 ns)"""
+        self.ahb.append((AHB_HRESET << 124) | (delay_ps << 32) | cycles)
         self.model.fabric_reset(staging=cycles >= 4)
 
     # configuration
@@ -1145,6 +1147,40 @@ def run_late_size(case):
     case.frame(plain, 256, vblank=0)
 
 
+def run_reset_copy(case):
+    """A fabric reset that falls late in an hclk cycle, just after the pixel side has seen a commit's
+    request. The interface lets such a commit complete or never happen, as the pixel side saw the
+    request or not, which the model does not foresee; so after one ordinary commit of FLAG_BOOST
+    204, RATIO_S 1700 and a noise table of its own, each trial commits those same values again and
+    either allowed outcome leaves the output as it was. A commit copied in part, with the later
+    groups loaded after the staging registers returned to their defaults, gives FLAG_BOOST 64 or
+    the default noise table in the next frame, whose pixels are all flagged. The commit is written
+    after 0 to 9 idle cycles, two idle cycles before a four-cycle reset that falls 19 ns after its
+    hclk edge, so that the request meets every phase of the pixel clock."""
+    config = sized(case.model.staging, 64, 32)
+    case.bring_up(config)
+    flat = flat_image(64, 32, 100, 200, 1)
+    case.frame(flat, 64, hblank=16, vblank=512)
+    new = with_table(sized(config, 64, 32, flag_boost=204, ratio_s=1700), smooth_table(case.segments, 65536))
+    case.commit_between(new)
+    case.frame(flat, 64, hblank=16, vblank=512)
+
+    # staging to its defaults, so that every trial writes the same registers
+    event = case.pause()
+    case.hreset(4)
+    case.resume(event)
+    for cycles in range(10):
+        event = case.pause()
+        case.ahb_idle(cycles)
+        case.stage(new)
+        case.write(COMMIT, 1)
+        case.ahb_idle(2)
+        case.hreset(4, delay_ps=19000)
+        case.ahb_idle(4)
+        case.resume(event)
+        case.frame(flat, 64, hblank=16, vblank=512)
+
+
 RUNS = [
     ("workload", run_workload),
     ("basic", run_basic),
@@ -1157,6 +1193,7 @@ RUNS = [
     ("blanking", run_blanking),
     ("overrun_commit", run_overrun_commit),
     ("late_size", run_late_size),
+    ("reset_copy", run_reset_copy),
 ]
 
 
