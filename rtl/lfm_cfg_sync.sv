@@ -65,8 +65,10 @@ module lfm_cfg_sync #(
   // A copy loads each group of active registers in the clock in which a frame's first pair
   // reaches the stage that reads the group: the frame size and the normalization values as the
   // pair enters decode, the noise table one clock later and the blend values four. So a copy at a
-  // frame start reaches the pairs of that frame and none ahead of it. The copy is answered after
-  // the last group, which keeps the staging registers locked until then.
+  // frame start reaches the pairs of that frame and none ahead of it. Every group takes the
+  // staging registers' values in the copy clock itself; the groups that load later take them from
+  // registers written at the copy, since a fabric reset may return the staging registers to their
+  // defaults in the clocks after it. The copy is answered after the last group.
   logic       armed;
   logic       copy;
   logic [4:1] copy_late;
@@ -194,6 +196,22 @@ module lfm_cfg_sync #(
     end
   end
 
+  // noise table and blend values as the staging registers held them at the copy, for the groups
+  // that load in later clocks
+  logic [SEGMENTS*24-1:24] copied_noise_x;
+  logic [SEGMENTS*16-1:0]  copied_noise_n;
+  logic [SEGMENTS*16-1:0]  copied_noise_g;
+  logic                    copied_enable;
+  logic [7:0]              copied_flag_boost;
+
+  always_ff @(posedge copy_clk) begin
+    copied_noise_x    <= stg_noise_x[SEGMENTS*24-1:24];
+    copied_noise_n    <= stg_noise_n;
+    copied_noise_g    <= stg_noise_g;
+    copied_enable     <= stg_enable;
+    copied_flag_boost <= stg_flag_boost;
+  end
+
   // noise table, read at the segment search
   logic [SEGMENTS*24-1:24] noise_x;
 
@@ -207,9 +225,9 @@ module lfm_cfg_sync #(
       end
       cfg_noise_g <= '0;
     end else begin
-      noise_x     <= stg_noise_x[SEGMENTS*24-1:24];
-      cfg_noise_n <= stg_noise_n;
-      cfg_noise_g <= stg_noise_g;
+      noise_x     <= copied_noise_x;
+      cfg_noise_n <= copied_noise_n;
+      cfg_noise_g <= copied_noise_g;
     end
   end
 
@@ -221,8 +239,8 @@ module lfm_cfg_sync #(
       cfg_enable     <= 1'b1;
       cfg_flag_boost <= 8'd64;
     end else begin
-      cfg_enable     <= stg_enable;
-      cfg_flag_boost <= stg_flag_boost;
+      cfg_enable     <= copied_enable;
+      cfg_flag_boost <= copied_flag_boost;
     end
   end
 
