@@ -235,3 +235,16 @@ covers it. Bench runs are named as ``+test=NAME`` in ``design.json``.
        between frames holds them until the next frame start.
      - Bench ``late_size``. Fails on the RTL before the fix (commit
        ``425f888``).
+   * - R23
+     - high
+     - A fabric reset that falls late in an ``hclk`` cycle, just after the
+       pixel side has seen a commit's request. The pixel side copies, and the
+       noise table and the blend values, which load one and four clocks after
+       the copy, were read from the staging registers after the reset had
+       returned them to their defaults: a commit copied in part, which the
+       interface does not allow (FLAG_BOOST 64 with the new ``RATIO``).
+     - The copy clock writes the noise table and the blend values into
+       registers of their own, and the later groups load from those.
+     - Bench ``reset_copy`` (ten commits, each followed by a four-cycle reset
+       that falls 19 ns after its edge, over every phase of the pixel clock).
+       Fails on the RTL before the fix (commit ``27dcb03``).

@@ -200,7 +200,9 @@ for a complete frame). Pairs that are not inside and are still in the pipeline
 when a copy is made can be processed with the old values, the new ones or a
 mix of both. After ``hresetn`` during a pending commit, the copy completes if
 the pixel side saw the request before it dropped and was idle, and otherwise
-never happens. After ``pix_rst_n`` that follows a copy before the fabric side
+never happens; a copy that completes loads the whole commit, as the staging
+registers held it at the copy, however soon after it they return to their
+defaults. After ``pix_rst_n`` that follows a copy before the fabric side
 has seen the *done* acknowledge, the commit ends either as done or as
 cancelled. Either way the active registers hold their defaults after the pixel
 reset. A ``pix_rst_n`` that ends before the fabric raises the request of a

@@ -328,7 +328,10 @@ reaches the stage that reads the group: the frame size, ``RATIO`` and
 ``SAT_LEVEL`` at edge 2, the noise table at edge 3 and ``ENABLE`` and
 ``FLAG_BOOST`` at edge 6 (Pipeline). So the pairs ahead of a frame start, of a
 complete frame that the frame start overruns or of a cut frame, keep their
-frame's values. A copy made between frames holds the frame size, ``RATIO`` and
+frame's values. Every group takes the values that the staging registers hold
+in the copy clock: the noise table and the blend values are written then into
+registers of their own, from which they load, so a fabric reset that returns
+the staging registers to their defaults after the copy changes no group. A copy made between frames holds the frame size, ``RATIO`` and
 ``SAT_LEVEL`` until the next frame start, so the pairs of the complete frame
 that arrive after the copy (outside pairs past ``W`` or ``H``) keep its size
 and normalization; the noise table and the blend values change only the flag
