@@ -123,12 +123,12 @@ pin drives a single ``sky130_fd_sc_hd__clkbuf_16`` placed at the pin, which
 drives the block's tree, so the chip's clock driver sees a short wire and one
 buffer input. Revision B keeps the base clock tree unchanged.
 
-On the closed base layout (run r10 after the third closure round,
-``make clock-tree`` with the flow's extraction), the mean ``pix_clk`` arrival
-at the block's registers and SRAMs is 3.04 ns at the slow corner, 1.77 ns at
-the typical corner and 1.25 ns at the fast corner (2.75 to 3.29 ns at the slow
-corner), and the mean ``hclk`` arrival at its registers 1.99, 1.14 and
-0.79 ns.
+On the closed base layout (run r11 after the third closure round,
+``make clock-tree`` in the release run rel5), the mean ``pix_clk`` arrival
+at the block's registers and SRAMs is 2.99 ns at the slow corner, 1.73 ns at
+the typical corner and 1.22 ns at the fast corner (2.67 to 3.19 ns at the slow
+corner), and the mean ``hclk`` arrival at its registers 1.98, 1.13 and
+0.78 ns.
 
 Resets
 ------
@@ -305,9 +305,9 @@ the slow corner and hides hold misses at chip level. ``make handoff`` then
 checks the three views of each revision against each other
 (``scripts/check_views.py``): every delay arc, the clock-tree arcs among them,
 must be slower at the slow corner than at the typical one and slower there
-than at the fast one. Release 1.2's views pass for both revisions, 362 arcs
-each, with the fast arc 0.31 to 0.39 times the slow one at the smallest load
-(``make handoff`` in the checkout of the release run rel3, commit ``9377584``,
+than at the fast one. Release 1.3's views pass for both revisions, 362 arcs
+each, with the fast arc 0.32 to 0.39 times the slow one at the smallest load
+(``make handoff`` in the checkout of the release run rel5, commit ``b3d2cb3``,
 on its signed-off databases).
 
 The views leave out the following:

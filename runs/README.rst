@@ -17,7 +17,11 @@ recovery (new clock tree); its WNS is the closure ECO's reading of sign-off's
 extraction of the routed base, and its closure is open. rel3 is the release
 run of release 1.2 in run r10's checkout; rel4 is ``make signoff`` and
 ``make handoff`` for release 1.2 from an empty build folder, which rebuilt r10's
-databases equal by SHA-1 and signed both revisions off.
+databases equal by SHA-1 and signed both revisions off. r11 is release 1.3's
+layout of the reset-copy mend from an empty build folder (``make revb``) and its
+three closure rounds; rel5 is ``make signoff`` in r11's checkout once the
+record was committed, which took its databases as up to date and signed both
+revisions off.
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -38,4 +42,6 @@ r09    routed; closure ECO not routed    -0.195   -0.35     met     0         0 
 r10    closed in 3 rounds, SIGNOFF PASS  +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
 rel3   make signoff, both revisions      +0.054   0         met     0         0            0.470 mm2     r10_copy_mend.rst
 rel4   make signoff, empty build folder  +0.054   0         met     0         0            0.470 mm2     rel4_fresh_build.rst
+r11    closed in 3 rounds                +0.079   0         met     0         0            0.487 mm2     r11_reset_copy.rst
+rel5   make signoff, both revisions      +0.079   0         met     0         0            0.487 mm2     r11_reset_copy.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
