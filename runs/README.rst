@@ -21,7 +21,9 @@ databases equal by SHA-1 and signed both revisions off. r11 is release 1.3's
 layout of the reset-copy mend from an empty build folder (``make revb``) and its
 three closure rounds; rel5 is ``make signoff`` in r11's checkout once the
 record was committed, which took its databases as up to date and signed both
-revisions off.
+revisions off; rel6 is ``make signoff`` for release 1.3 from an empty build
+folder, which rebuilt r11's databases equal by SHA-1 and signed both revisions
+off.
 
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================
 run    stage reached                     WNS ns   TNS ns    hold    overflow  DRC          cell area     record
@@ -44,4 +46,5 @@ rel3   make signoff, both revisions      +0.054   0         met     0         0 
 rel4   make signoff, empty build folder  +0.054   0         met     0         0            0.470 mm2     rel4_fresh_build.rst
 r11    closed in 3 rounds                +0.079   0         met     0         0            0.487 mm2     r11_reset_copy.rst
 rel5   make signoff, both revisions      +0.079   0         met     0         0            0.487 mm2     r11_reset_copy.rst
+rel6   make signoff, empty build folder  +0.079   0         met     0         0            0.487 mm2     r11_reset_copy.rst
 =====  ================================  =======  ========  ======  ========  ===========  ============  ==========================

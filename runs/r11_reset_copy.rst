@@ -236,3 +236,30 @@ CI
 
 ``.ci/run`` on a clean clone of commit ``b3d2cb3`` with an empty HOME, beside
 run rel5's sign-off runs: 9 passed, 0 failed, 444 s.
+
+Run rel6: release 1.3 from an empty build folder
+------------------------------------------------
+
+A clean clone of commit ``2767021`` (release 1.3's RTL, flow, scripts, SDC,
+ECO scripts, sign-off configuration and record; the commits after
+``b3d2cb3`` change documents only), with an empty build folder, beside the
+project's locked limits, 12 threads, nothing else on the machine::
+
+   make signoff NUM_CORES=12 SIGNOFF_JOBS=7 && make handoff NUM_CORES=12
+
+It started at 22:30; the databases were built by 00:05 (1 h 35 min) and
+``make signoff`` ended at 00:38 (2 h 08 min) with exit status 0::
+
+   SIGNOFF PASS lfm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS lfm_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+with the same figures as rel5 (setup +0.079 ns, hold +0.062 ns, power 102.32
+and 102.72 mW), and power split, scan shift, clock tree, the Icarus runs and
+the placement and floorplan checks passed. Every database equals run r11's by
+SHA-1: ``2_floorplan.odb`` ``82f55474fe1a``, ``3_place.odb`` ``52763b1b3f2f``,
+``4_cts.odb`` ``2af13d226f78``, ``5_route.odb`` ``e1e2a296376e``, the routed
+base ``74b6c6a6353d``, the closure rounds ``a4f0ac32a5fd`` and
+``7fef004ad83e``, the closed base ``ee9909cb9015`` and revision B
+``9d8e23693a1e``. ``make handoff`` then took 6 minutes, exit status 0: the
+view check passed for both revisions (362 arcs, 0.32 to 0.39), and every
+Liberty view, LEF and netlist equals rel5's by SHA-1.

@@ -20,7 +20,9 @@ its layout. The commits after it change documents and run records only. `make
 signoff` at the head builds release 1.3's base and revision B from the RTL and
 signs both off: run r11 built them from an empty build folder in a clean clone
 of commit `91b4576`, and run rel5, `make signoff` in that clone once the record
-was committed, gave SIGNOFF PASS on both with the release bars (record
+was committed, gave SIGNOFF PASS on both with the release bars; run rel6,
+`make signoff` in a clean clone of commit `2767021` from an empty build
+folder, gave the same databases by SHA-1 and SIGNOFF PASS on both (record
 [runs/r11_reset_copy.rst](runs/r11_reset_copy.rst)). No sign-off check fails
 at the head, so [signoff/pending](signoff/pending) is empty.
 
@@ -43,8 +45,8 @@ The RTL changes after the freeze have failing bench cases as their reason:
 `overrun_commit` (a commit copied at a frame start that overruns a complete
 frame changed that frame's last pairs in the pipeline) and `late_size` (a
 commit copied after a complete frame, while pairs past its width still
-arrived, applied the new size to them), both failing on the frozen RTL
-(release 1.2); and `reset_copy` (ten commits, each followed by a four-cycle
+arrived, applied the new size to them), the reason for release 1.2, both
+failing on the frozen RTL; and `reset_copy` (ten commits, each followed by a four-cycle
 fabric reset that falls 19 ns after its `hclk` edge, over every phase of the
 pixel clock), which fails on release 1.2's RTL (commit `27dcb03`) and passes on
 release 1.3's. The bench is the locked one, whose reset commands can delay the
@@ -194,10 +196,12 @@ databases in a clean clone of commit `91b4576` with an empty build folder at
 once the record (commit `b3d2cb3`, runs/signoff.csv alone) was pulled: exit
 status 0 in 34 minutes, SIGNOFF PASS on both revisions (base 30 passed,
 revision B 31 passed, record check within 2%), and power split, scan shift,
-clock tree, Icarus runs and the placement and floorplan checks passed. A
-single `make signoff` from an empty build folder at release 1.3 has not been
-run; release 1.2's (run rel4) gave every database of its earlier build by
-SHA-1.
+clock tree, Icarus runs and the placement and floorplan checks passed. Run
+rel6 then ran `make signoff NUM_CORES=12 SIGNOFF_JOBS=7` alone in a clean
+clone of commit `2767021` (release 1.3's build inputs; later commits change
+documents only) with an empty build folder: exit status 0 in 2 h 08 min,
+SIGNOFF PASS on both revisions, the project's own checks passed, and every
+database from the floorplan to revision B equal to run r11's by SHA-1.
 
 Release 1.2 rebuilds from commit `9377584` in the same way (run rel4, record
 [runs/rel4_fresh_build.rst](runs/rel4_fresh_build.rst); its figures are in run
@@ -213,7 +217,8 @@ Its build gave rel1's databases by SHA-1 (run rel2 showed it for commit
 [runs/release_1_0.rst](runs/release_1_0.rst). Release 1.0's hand-off views
 were built in its release checkout (`make handoff`). Release 1.3's hand-off
 views were built by `make handoff` in run rel5's checkout from its signed-off
-databases, and the view check passed for both revisions (integration notes,
+databases and again in run rel6, with equal Liberty views, LEF and netlist by
+SHA-1, and the view check passed for both revisions (integration notes,
 Hand-off views); release 1.2's in runs rel3 and rel4.
 
 ## Tools and commands
