@@ -263,7 +263,8 @@ run r10's placement beside it; on a clean clone of commit `9377584` it passed
 9 of 9 in 584 s, beside the release run; on a clean clone of commit `5253e8e`
 it passed 9 of 9 in 411 s, alone on the machine; on a clean clone of commit
 `b3d2cb3` (release 1.3) it passed 9 of 9 in 444 s, beside run rel5's sign-off
-runs. It took 914 s on a clean clone of
+runs, and on a clean clone of commit `5880466` in 411 s, alone on the machine.
+It took 914 s on a clean clone of
 commit `cf02165` alone on the machine (run ci2,
 [runs/ci_placement.rst](runs/ci_placement.rst)). `.ci/run --full` runs the
 same on the flow's own placement (`make place`); with that placement CI took
